@@ -111,47 +111,78 @@ every byte with the case. A run that decodes frames reads the sticky
 ``STATUS`` bits and ``FRAMES_DECODED`` at its end. A run ends with ``BENCH PASS`` only if every
 check held.
 
+The bench also holds ``link_ready`` to its threshold wherever the FIFO's
+fill can be known from the pins. While a frame start waits at the FIFO head
+for a commit that firmware has not begun to write, the loader takes nothing.
+The frame start sits in the head register, so every cell sent behind it is
+one of the 16 FIFO entries. From the edge at which the FIFO takes its tenth
+entry, ``link_ready`` must be sampled low within four ``link_clk`` cycles.
+If every earlier frame start had been taken and ``link_ready`` was high when
+the frame start was sent, the FIFO held nothing else, and ``link_ready``
+must also stay high until that tenth entry. In every run that sends frames
+at least one frame start waits in this way, and the run fails if no such
+fill was measured. The response is counted from the edge that writes the tenth
+entry to the first edge at which the front end samples ``link_ready`` low.
+Each run prints its worst response as ``link_ready response N link
+cycles``, and N is 1 in every run. The ``jtag`` and ``registers`` runs send
+no frames and print that nothing was measured.
+
 ================  ==================================================================  ==============
 run               what it does                                                        covers
 ================  ==================================================================  ==============
 ``workload``      three 8,192-cell 64-QAM frames with two iterations, levels at       DR-1, DR-6,
-                  rates 2/3, 4/5 and 8/9, the link always offering cells. Prints      DR-14,
-                  ``FIGURE frame_cycles`` and fails above 160,000. Its activity       throughput
-                  gives the power.
+                  rates 2/3, 4/5 and 8/9, the link always offering cells. The third   DR-14,
+                  frame's commit is held until its start has waited behind a full     throughput
+                  FIFO. Prints ``FIGURE frame_cycles`` and fails above 160,000. Its
+                  activity gives the power.
 ``qam``           the 16-QAM case (two frames with two and one iterations, levels     two-level and
                   using each other's decisions) and the 4-QAM case, then two frames   one-level
                   made by the bench in which a decision word that a frame writes      paths
-                  only in part must hold none of the last frame's bits
-``alternate``     16-QAM and 4-QAM frames back to back with different settings,       DR-2, DR-16
-                  staging sets written during decode, and one commit held back until
+                  only in part must hold none of the last frame's bits. The second
+                  frame's commit is held.
+``alternate``     16-QAM and 4-QAM frames back to back with different settings,       DR-2, DR-15,
+                  staging sets written during decode, and one commit held back until  DR-16
                   the frame start has waited at the FIFO head with ``link_ready``
-                  low
+                  low. Then the longest frame (N) and a frame of the other
+                  modulation and other part lengths (N+1): N+1's set is written
+                  while N decodes, and N+1 is committed at N's first byte.
+                  ``STATUS`` must show N+1 taken into the bank that N freed while
+                  N still streams, and N's bytes must follow N's own settings.
 ``parts``         16-QAM frames with parts A and B on every level at different        DR-4
                   rates, and a 64-QAM frame made by the bench whose part A gives
-                  each level four information bits
-``adversarial``   the rate-1/4 4-QAM frame whose metrics drive the spread to 138      DR-3
-``skip``          a 1,000-cell 64-QAM frame with parts of 150 and 850 cells, at       DR-1
-                  whose lengths the interleavers of both ``t0`` skip values
-``backpressure``  frames sent in random bursts with held commits, ``link_ready``      link target
-                  falling within four link cycles of a filling FIFO, cells sent in
-                  the skid, then a front end that ignores ``link_ready``: the
-                  16-cell frame in front is kept whole and ``OVERFLOW`` is set
+                  each level four information bits. The second frame's commit is
+                  held.
+``adversarial``   the model's ``short`` case, then the rate-1/4 4-QAM frame whose     DR-3
+                  metrics drive the spread to 138, with its commit held
+``skip``          the model's ``short`` case, then a 1,000-cell 64-QAM frame with     DR-1
+                  parts of 150 and 850 cells, at whose lengths the interleavers of
+                  both ``t0`` skip values, with its commit held
+``backpressure``  frames sent in random bursts with held commits, cells sent in the   link target
+                  skid, then a front end that ignores ``link_ready``. A 17-cell
+                  frame waits for its commit, its start in the head register and
+                  16 cells in the FIFO. It must come out whole, every cell after it
+                  is lost, ``OVERFLOW`` is set and ``CELLS_DISCARDED`` is not.
 ``reset_link``    ``LINK_RESET`` while one frame decodes, the next loads and a        DR-5, DR-17
                   commit is pending: ``COMMIT_CANCELLED``, ``FRAMES_DROPPED``,
                   ``link_ready`` low until the next commit, an SPI read and stray
                   cells in the first cycles after it ends. The decoding frame still
-                  comes out exactly.
-``reset_decode``  ``DECODE_RESET`` in mid-decode and again in mid-output, each        DR-5
-                  followed by an SPI read and stray cells in the first cycles after
-                  it ends, then a frame decoded exactly
+                  comes out exactly, and so do two frames after the reset.
+``reset_decode``  ``DECODE_RESET`` in mid-decode and again in mid-output, each        DR-5,
+                  followed by an SPI read and stray cells in the first cycles after   chip reset
+                  it ends, then a frame decoded exactly. Then ``rst_n`` while one
+                  frame decodes and the model's ``short`` frame loads, with an SPI
+                  read and stray cells in the first cycles after it, and the
+                  ``short`` frame and a 4-QAM frame decoded exactly after it.
 ``bist``          memory BIST through the TAP with every engine idle, a frame, BIST   DR-6, DR-7,
                   again in mid-decode, then a frame. Prints ``FIGURE mbist_cycles``   BIST target
                   and fails above 40,000.
 ``jtag``          IDCODE after ``rst_n`` and by instruction, IR capture, BYPASS for   DR-13, TAP,
-                  every code without an instruction, the register lengths, memory     BIST faults
-                  BIST with faults in the SRAM models (coupling in a cell memory,
-                  stuck-at-0 in a metric and a decision memory, a stuck cell in
-                  every survivor memory) that ``MBIST_STATUS`` must report,
+                  every code without an instruction, the register lengths, IR and     BIST faults
+                  DR scans that stop in Pause-IR and Pause-DR, scans with nothing
+                  shifted (an empty IR scan loads 0101 and so selects BYPASS),
+                  memory BIST with faults in the SRAM models (coupling in a cell
+                  memory, stuck-at-0 in a metric and a decision memory, a stuck
+                  cell in every survivor memory) that ``MBIST_STATUS`` must report,
                   Test-Logic-Reset by ``tms`` and by ``rst_n``, and ``tdo`` changing
                   only on the falling edge of ``tck``
 ``registers``     reset values at every address, staging writes read back in their    register map,
@@ -160,16 +191,21 @@ run               what it does                                                  
                   path resets cancelling a commit
 ================  ==================================================================  ==============
 
-All twelve runs pass in CI, in about 14 s together of the 40 s that the
-command allows. The ``workload`` run measures ``frame_cycles`` at 130,156
-cycles and the ``bist`` run memory BIST within 10,594 core cycles.
+All twelve runs pass, in 22 to 26 s of simulator time together (depending
+on the machine's load) of the 40 s that the command allows. The
+``workload`` run measures ``frame_cycles`` at 130,156 cycles and the
+``bist`` run memory BIST within 10,594 core cycles. ``rst_n``, both reset
+bits and memory BIST each meet a frame in mid-decode, and the model's
+``short`` case is used by three runs.
 
-Two gaps are known. ``rst_n`` is applied at the start of every run and
-again in the ``jtag`` run while the chip is idle, but not in mid-traffic,
-which only the engine bench's ``reset`` run covers for the engine. The
-``alternate`` run reports no commit taken while a frame streams, so the case
-of DR-15 does not arise in it yet. The model's ``short`` chip case is not used by any
-run.
+These checks were also run on copies of the RTL with one fault planted. A
+FIFO whose ``link_ready`` falls one entry early fails the fill check in all
+ten runs that send frames. A FIFO of 15 entries with the same threshold
+loses the 16th cell behind every held frame start, because the skid and the
+two cells in flight need all six free entries, and the same ten runs fail.
+With both faults ``backpressure`` also loses the 17th cell of its overflow
+frame. An output stream that reads its bank's live set in place of its copy
+fails only in ``alternate``, at the byte where frame N's first level ends.
 
 Coverage and mutants
 --------------------

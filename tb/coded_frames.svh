@@ -189,10 +189,10 @@ function automatic coded_frame_t half_rate_frame(input int modulation, input int
     return frame;
 endfunction
 
-// 16 cells of 4-QAM, the shortest frame
-task automatic add_shortest_frame(output int index);
+// A 4-QAM frame of a few cells
+task automatic add_small_frame(input int cells, output int index);
     coded_frame_t frame;
-    frame = half_rate_frame(0, 16);
+    frame = half_rate_frame(0, cells);
     random_info(frame);
     add_coded_frame(frame, index);
 endtask

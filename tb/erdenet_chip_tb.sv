@@ -4,13 +4,15 @@
 module erdenet_chip_tb;
 
     // Registers
-    localparam logic [6:0] REG_CHIP_ID        = 7'h00;
-    localparam logic [6:0] REG_RESET_CONTROL  = 7'h01;
-    localparam logic [6:0] REG_COMMAND        = 7'h02;
-    localparam logic [6:0] REG_STATUS         = 7'h03;
-    localparam logic [6:0] REG_FRAMES_DECODED = 7'h04;
-    localparam logic [6:0] REG_FRAME_MODE     = 7'h10;
-    localparam logic [6:0] REG_CELLS          = 7'h11;
+    localparam logic [6:0] REG_CHIP_ID         = 7'h00;
+    localparam logic [6:0] REG_RESET_CONTROL   = 7'h01;
+    localparam logic [6:0] REG_COMMAND         = 7'h02;
+    localparam logic [6:0] REG_STATUS          = 7'h03;
+    localparam logic [6:0] REG_FRAMES_DECODED  = 7'h04;
+    localparam logic [6:0] REG_FRAME_MODE      = 7'h10;
+    localparam logic [6:0] REG_CELLS           = 7'h11;
+    localparam logic [6:0] REG_LEVEL_0_STEPS_A = 7'h21;
+    localparam logic [6:0] REG_LEVEL_0_STEPS_B = 7'h22;
 
     localparam logic [15:0] CHIP_ID_VALUE        = 16'hE3C1;
     localparam logic [15:0] COMMAND_COMMIT       = 16'h0001;
@@ -117,6 +119,7 @@ module erdenet_chip_tb;
     task automatic finish_run();
         if (finished)
             return;
+        report_ready_response();
         $display("test %s: %0d errors", test_name, errors);
         finished = 1'b1;
         if (errors == 0)
@@ -193,6 +196,7 @@ module erdenet_chip_tb;
 
     task automatic begin_reset_window();
         in_reset_window = 1'b1;
+        fill_watch_cancel();
     endtask
 
     task automatic end_reset_window();
@@ -210,9 +214,10 @@ module erdenet_chip_tb;
                       {context_text, ": cells sent while link_ready was low"});
     endtask
 
-    // Chip reset
-    task automatic chip_reset();
+    // Chip reset, optionally with stray cells in the first link cycles after it
+    task automatic chip_reset(input bit send_stray = 1'b0);
         logic [15:0] value;
+        int          stray_before;
 
         begin_reset_window();
         rst_n = 1'b0;
@@ -227,7 +232,10 @@ module erdenet_chip_tb;
 
         // The core domain leaves reset on the second rising edge after release
         @(negedge clk);
-        rst_n = 1'b1;
+        rst_n        = 1'b1;
+        stray_before = stray_cells_sent;
+        if (send_stray)
+            stray_cells_left = STRAY_CELLS;
         repeat (2)
             @(posedge clk);
         #(1.0);
@@ -237,6 +245,26 @@ module erdenet_chip_tb;
         if (out_valid !== 1'b0)
             fail("out_valid is not low after rst_n");
         end_reset_window();
+        if (send_stray)
+            check_stray_cells_lost("rst_n", stray_before);
+        new_flow();
+    endtask
+
+    // Frame starts and commits are counted again from here
+    task automatic new_flow();
+        fill_watch_cancel();
+        commits_started  = 0;
+        link_starts_sent = 0;
+    endtask
+
+    // Worst link_ready response of the run, or why there is none
+    task automatic report_ready_response();
+        if (ready_response_worst >= 0)
+            $display("link_ready response %0d link cycles", ready_response_worst);
+        else if (link_frames_sent > 0)
+            fail("link_ready response not measured: no frame start waited for its commit behind an empty FIFO");
+        else
+            $display("link_ready response not measured, the run sends no frames");
     endtask
 
     task automatic check_ports_in_reset();
@@ -283,11 +311,11 @@ module erdenet_chip_tb;
                 fail($sformatf("workload frame %0d is not an 8,192-cell 64-QAM frame with two iterations", frame));
         end
 
-        // The third frame keeps the link busy while the second decodes, and its commit
-        // waits for the first frame's bank
+        // The third frame keeps the link busy while the second decodes. Its start waits
+        // for the first frame's bank, and its commit is held until the FIFO has filled.
         plan_frames(3);
         arm_watchdog(0.0);
-        run_flow(3, 1, 0);
+        run_flow(3, 2, 2);
 
         cycles = $rtoi((frame_done_ns[1] - frame_done_ns[0]) / clk_period_ns + 0.5);
         say($sformatf("frame period %0d core cycles, then %0d with no frame behind", cycles,
@@ -299,10 +327,13 @@ module erdenet_chip_tb;
         check_end("workload", 3);
     endtask
 
-    // Every frame of one or two cases, back to back, and the run's own frames
+    // Every frame of one or two cases, back to back, and the run's own frames.
+    // The second frame's commit is held until its start has waited, so a case
+    // of one frame follows the model's short case.
     task automatic test_frames(input string context_text);
         int first;
         int second;
+        int case_frames;
 
         load_case(case_name);
         if (second_case_name != "")
@@ -311,10 +342,15 @@ module erdenet_chip_tb;
             add_spill_frames(first, second);
         if (context_text == "parts")
             add_short_segments_frame(first);
+        case_frames = frame_count;
         plan_frames(frame_count);
+        if (case_frames == 1) begin
+            load_case("short");
+            flow_plan.push_front(frame_count - 1);
+        end
         arm_watchdog(0.0);
-        run_flow(frame_count, 1, 0);
-        check_end(context_text, frame_count);
+        run_flow(flow_plan.size(), 1, 1);
+        check_end(context_text, flow_plan.size());
     endtask
 
     // 16-QAM and 4-QAM multiplexes alternating, sets written during decode, one commit held back
@@ -342,12 +378,86 @@ module erdenet_chip_tb;
         say($sformatf("%0d of %0d staging sets written during a decode, %0d commits taken while a frame streamed, %0d fill checks",
                       sets_during_decode, frame_count, commits_during_output, fill_checks));
         check_end("alternate", frame_count);
+        test_output_copy(frame_count);
+    endtask
+
+    // DR-15: frame N streams while frame N+1, of another modulation and other part
+    // lengths, is committed and taken into the bank that N has just freed, and N's
+    // bytes must still follow N's settings. The chip may open either bank when both
+    // are free, so the run checks that N+1 went into N's.
+    function automatic bit same_shape(input int first, input int second);
+        return (frame_register(first, REG_FRAME_MODE) & 3) == (frame_register(second, REG_FRAME_MODE) & 3)
+            || (frame_register(first, REG_LEVEL_0_STEPS_A) == frame_register(second, REG_LEVEL_0_STEPS_A)
+                && frame_register(first, REG_LEVEL_0_STEPS_B) == frame_register(second, REG_LEVEL_0_STEPS_B));
+    endfunction
+
+    task automatic test_output_copy(input int decoded_before);
+        int          streaming;
+        int          next;
+        int          bank;
+        int          byte_at_commit;
+        int          complete_before;
+        logic [15:0] value;
+
+        streaming = longest_frame();
+        next      = -1;
+        for (int frame = frame_count - 1; frame >= 0; frame--)
+            if (!same_shape(streaming, frame))
+                next = frame;
+        if (next < 0) begin
+            fail("the case has no frame that differs from its longest in modulation and part lengths");
+            return;
+        end
+        say($sformatf("DR-15: frame %0d streams while frame %0d is committed", streaming, next));
+
+        new_flow();
+        flow_plan.delete();
+        flow_plan.push_back(streaming);
+        flow_plan.push_back(next);
+        arm_watchdog(100000.0);
+        complete_before = frames_complete;
+        expect_status((16'h1 << STATUS_BANK0_BUSY) | (16'h1 << STATUS_BANK1_BUSY), 16'h0000, "DR-15: banks before frame N");
+
+        // Frame N+1's set is written while N loads and decodes, and its start waits
+        expect_queue.push_back(streaming);
+        expect_queue.push_back(next);
+        link_queue.push_back(streaming);
+        link_queue.push_back(next);
+        commit_frame(streaming);
+        wait_staging_free();
+        read_status(value);
+        if (value[STATUS_BANK0_BUSY] == value[STATUS_BANK1_BUSY])
+            fail($sformatf("DR-15: STATUS reads 0x%04h while frame N loads, not one bank busy", value));
+        bank = value[STATUS_BANK1_BUSY] ? 1 : 0;
+        write_frame_set(next);
+        if (monitor_frame == streaming || frames_complete != complete_before)
+            fail("DR-15: frame N was out before frame N+1's set was written");
+
+        // Commit N+1 at N's first byte
+        wait (monitor_frame == streaming);
+        commits_started++;
+        spi_write(REG_COMMAND, COMMAND_COMMIT);
+        commit_outstanding = 1'b1;
+        read_status(value);
+        note_status(value);
+        byte_at_commit = monitor_byte;
+        if (monitor_frame != streaming)
+            fail("DR-15: frame N had ended before the STATUS read after the commit");
+        if (!value[STATUS_STAGING_FREE] || !value[STATUS_OUTPUT_ACTIVE])
+            fail($sformatf("DR-15: STATUS reads 0x%04h, the commit was not taken while frame N streamed", value));
+        if (!value[STATUS_BANK0_BUSY + bank] || value[STATUS_BANK0_BUSY + 1 - bank])
+            fail($sformatf("DR-15: STATUS reads 0x%04h, frame N+1 is not in bank %0d that frame N freed", value, bank));
+        say($sformatf("DR-15: frame N+1 taken into bank %0d with frame N at byte %0d of %0d", bank, byte_at_commit,
+                      frame_bytes[streaming]));
+
+        wait (expect_queue.size() == 0 && monitor_frame < 0);
+        check_end("alternate after DR-15", decoded_before + 2);
     endtask
 
     // Bursts, skid and held commits, then a front end that ignores link_ready
     task automatic test_backpressure();
         int case_frames;
-        int shortest;
+        int overflow_frame;
 
         load_case(case_name);
         case_frames = frame_count;
@@ -361,20 +471,23 @@ module erdenet_chip_tb;
         if (skid_cells_sent == 0)
             fail("no cell was sent after link_ready fell");
         check_end("backpressure", case_frames);
-        add_shortest_frame(shortest);
-        overflow_fifo(shortest);
+        add_small_frame(FIFO_CELLS + 1, overflow_frame);
+        overflow_fifo(overflow_frame);
         check_end("backpressure after the overflow", case_frames + 1);
     endtask
 
-    // The shortest frame's start waits at the FIFO head for its commit while its
-    // 16 cells and then OVERFLOW_CELLS more arrive, whatever link_ready says.
-    // The FIFO holds 16 cells, so the frame is kept whole and the cells after it
-    // are lost. A chip that holds one more cell beside the FIFO discards it once
-    // the frame is complete, so CELLS_DISCARDED is not checked here.
+    // A frame of 17 cells waits at the FIFO head for its commit while its cells
+    // and then OVERFLOW_CELLS more arrive, whatever link_ready says. The frame
+    // start sits in the head register and the FIFO holds the other 16, so the
+    // frame is kept whole and every cell after it is lost. A FIFO one entry
+    // short loses the frame's last cell, and one entry long keeps a cell that
+    // the loader then discards (CELLS_DISCARDED).
     localparam int OVERFLOW_CELLS = 24;
+    localparam real OVERFLOW_OUT_NS = 60000.0;
 
     task automatic overflow_fifo(input int frame);
-        int sent_before;
+        int  sent_before;
+        real limit_ns;
 
         fill_watch_enabled = 1'b0;
         watchdog_ns        = $realtime + 300000.0;
@@ -390,19 +503,24 @@ module erdenet_chip_tb;
         wait (forced_cells_sent - sent_before >= frame_cells[frame]);
         repeat (2)
             @(posedge link_clk);
-        require_ready_low("with 16 cells waiting behind a frame start");
+        require_ready_low("with the FIFO full behind a frame start");
         wait (forced_cells.size() == 0);
         repeat (2)
             @(posedge link_clk);
         #(2000.0);
-        expect_status(16'h003F, 16'h0003, "STATUS after cells arrived at a full FIFO");
+        expect_status(16'h007F, 16'h0003, "STATUS after cells arrived at a full FIFO");
 
         // The commit lets the frame through whole
         expect_queue.push_back(frame);
         commit_frame(frame);
         wait_ready_high(4000.0, "after the overflow");
-        wait (expect_queue.size() == 0 && monitor_frame < 0);
-        expect_status(16'h0026, 16'h0002, "STATUS after the frame behind the overflow");
+        limit_ns = $realtime + OVERFLOW_OUT_NS;
+        while (!(expect_queue.size() == 0 && monitor_frame < 0) && $realtime < limit_ns)
+            #(1000.0);
+        if (expect_queue.size() != 0 || monitor_frame >= 0)
+            fail($sformatf("the %0d-cell frame behind the overflow was not out %0.0f ns after its commit", frame_cells[frame],
+                           OVERFLOW_OUT_NS));
+        expect_status(16'h0066, 16'h0002, "STATUS after the frame behind the overflow");
         spi_write(REG_COMMAND, COMMAND_CLEAR_STATUS);
     endtask
 
@@ -421,7 +539,6 @@ module erdenet_chip_tb;
         for (int n = 0; n < 4; n++)
             flow_plan.push_back(plan[n]);
         arm_watchdog(200000.0);
-        fill_watch_enabled = 1'b0;
 
         // Frame 0 pauses halfway until frame 1 is committed, so that it still decodes when
         // frame 1 pauses a third of the way and frame 2's commit waits
@@ -468,7 +585,8 @@ module erdenet_chip_tb;
         wait (frames_complete >= 1);
         spi_write(REG_COMMAND, COMMAND_CLEAR_STATUS);
 
-        // Frames 2 and 3
+        // Frames 2 and 3; frame 3's start waits while its set is written
+        new_flow();
         expect_queue.push_back(plan[2]);
         expect_queue.push_back(plan[3]);
         link_queue.push_back(plan[2]);
@@ -501,7 +619,6 @@ module erdenet_chip_tb;
         for (int n = 0; n < 6; n++)
             flow_plan.push_back(plan[n]);
         arm_watchdog(300000.0);
-        fill_watch_enabled = 1'b0;
 
         // Mid-decode: frame 0 decodes, frame 1 loads. Frame 0 pauses halfway until frame 1 is
         // committed, so that the reset lands early in frame 0's decode.
@@ -535,8 +652,8 @@ module erdenet_chip_tb;
 
         // Mid-output: frame 2 comes out, frame 3 streams, frame 4 loads or waits. Frame 3 pauses
         // early until frame 4 is committed, so that it comes out after that.
+        new_flow();
         complete_before    = frames_complete;
-        link_starts_sent   = 0;
         pause_after_starts = 2;
         pause_at_cell      = 8;
         expect_queue.push_back(plan[2]);
@@ -579,12 +696,63 @@ module erdenet_chip_tb;
         spi_write(REG_COMMAND, COMMAND_CLEAR_STATUS);
 
         // Frame 5 decodes exactly
+        new_flow();
         expect_queue.push_back(plan[5]);
         link_queue.push_back(plan[5]);
         commit_frame(plan[5]);
         wait_ready_high(2000.0, "after the second DECODE_RESET");
         wait (frames_complete - complete_before >= 2);
         check_end("reset_decode", 2);
+
+        reset_chip_in_traffic(plan[3], plan[4]);
+    endtask
+
+    // rst_n while one frame decodes and the model's short frame loads, with stray
+    // cells in the first link cycles after it, then two frames decoded exactly
+    task automatic reset_chip_in_traffic(input int decoding_frame, input int last_frame);
+        int          loading_frame;
+        int          complete_before;
+        logic [15:0] value;
+
+        load_case("short");
+        loading_frame = frame_count - 1;
+        new_flow();
+        flow_plan.delete();
+        flow_plan.push_back(decoding_frame);
+        flow_plan.push_back(loading_frame);
+        flow_plan.push_back(loading_frame);
+        flow_plan.push_back(last_frame);
+        arm_watchdog(100000.0);
+
+        // The short frame's start waits while its set is written, then it pauses a third of the way
+        complete_before    = frames_complete;
+        pause_after_starts = 2;
+        pause_at_cell      = frame_cells[loading_frame] / 3;
+        link_queue.push_back(decoding_frame);
+        link_queue.push_back(loading_frame);
+        commit_frame(decoding_frame);
+        wait_staging_free();
+        commit_frame(loading_frame);
+        wait (link_paused);
+        read_status(value);
+        if (!value[STATUS_DECODING] || !value[STATUS_BANK0_BUSY] || !value[STATUS_BANK1_BUSY] || value[STATUS_OUTPUT_ACTIVE]
+            || monitor_frame >= 0)
+            fail($sformatf("STATUS reads 0x%04h before rst_n, not one frame decoding and one loading", value));
+
+        say("rst_n with one frame decoding and one loading");
+        link_abort  = 1'b1;
+        link_paused = 1'b0;
+        chip_reset(1'b1);
+        spi_expect(REG_FRAMES_DECODED, 16'hFFFF, 16'h0000, "FRAMES_DECODED after rst_n in mid-traffic");
+        if (frames_complete != complete_before)
+            fail("a frame came out across rst_n");
+
+        // Traffic again: the short frame, then a case frame whose commit is held
+        flow_plan.delete();
+        flow_plan.push_back(loading_frame);
+        flow_plan.push_back(last_frame);
+        run_flow(2, 1, 1);
+        check_end("reset_decode after rst_n", 2);
     endtask
 
     // Memory BIST over the TAP with the engines idle, then in mid-decode
@@ -596,7 +764,6 @@ module erdenet_chip_tb;
         load_case(case_name);
         plan_frames(3);
         arm_watchdog(2000000.0);
-        fill_watch_enabled = 1'b0;
         @(negedge tck);
         tdo_check_enabled = 1'b1;
         tap_reset();
@@ -672,6 +839,38 @@ module erdenet_chip_tb;
                            pattern[23:0], captured[23:0]));
     endtask
 
+    // Scans that stop in Pause-IR and Pause-DR, and scans with nothing shifted.
+    // An IR scan with nothing shifted loads the capture value 0101, which has no
+    // instruction and so selects BYPASS.
+    task automatic check_tap_pauses();
+        logic [3:0]  captured_ir;
+        logic [63:0] pattern;
+        logic [63:0] captured;
+
+        // IDCODE loaded over BYPASS through Pause-IR, then read through Pause-DR
+        tap_shift_ir(IR_BYPASS, captured_ir);
+        tap_scan_paused(1'b1, {60'h0, IR_IDCODE}, 4, 2, 3, captured);
+        if (captured[3:0] !== IR_CAPTURE)
+            fail($sformatf("IR captures %b in a scan through Pause-IR, expected %b", captured[3:0], IR_CAPTURE));
+        pattern = {32'h0, 32'($urandom)};
+        tap_scan_paused(1'b0, pattern, 40, 13, 2, captured);
+        if (captured[31:0] !== IDCODE_VALUE || captured[39:32] !== pattern[7:0])
+            fail($sformatf("a scan through Pause-DR reads 0x%010h, expected IDCODE 0x%08h and then 0x%02h", captured[39:0],
+                           IDCODE_VALUE, pattern[7:0]));
+
+        // Empty scans
+        tap_scan_empty(1'b1);
+        pattern = {32'($urandom), 32'($urandom)};
+        tap_shift_dr(pattern, 24, captured);
+        if (captured[0] !== 1'b0 || captured[23:1] !== pattern[22:0])
+            fail($sformatf("an IR scan with nothing shifted does not select BYPASS (in 0x%06h, out 0x%06h)", pattern[23:0],
+                           captured[23:0]));
+
+        tap_shift_ir(IR_IDCODE, captured_ir);
+        tap_scan_empty(1'b0);
+        check_idcode("IDCODE after a DR scan with nothing shifted");
+    endtask
+
     task automatic test_jtag();
         logic [3:0]  captured_ir;
         logic [63:0] captured;
@@ -697,6 +896,9 @@ module erdenet_chip_tb;
         // IDCODE by instruction
         tap_shift_ir(IR_IDCODE, captured_ir);
         check_idcode("IDCODE instruction");
+
+        // Pause states and empty scans
+        check_tap_pauses();
 
         // MBIST_STATUS is 15 bits and clear after reset
         tap_shift_ir(IR_MBIST_STATUS, captured_ir);

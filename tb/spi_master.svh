@@ -22,6 +22,8 @@ task automatic spi_write_landed(input logic [6:0] address, input logic [15:0] da
         expect_ready_low = 1'b0;
         commit_landed_ns = $realtime;
     end
+    if (address == REG_RESET_CONTROL && data[1:0] != 2'b00)
+        fill_watch_cancel();
     if (address == REG_RESET_CONTROL && stray_on_next_write) begin
         stray_on_next_write = 1'b0;
         stray_cells_left    = STRAY_CELLS;

@@ -92,6 +92,47 @@ task automatic tap_shift_dr(input logic [63:0] data, input int length, output lo
     tap_move(1'b0);
 endtask
 
+// Shift-IR or Shift-DR from Run-Test/Idle with a stay in Pause-IR or Pause-DR
+// after the first split bits, leaving through Pause and Exit2 to Update
+task automatic tap_scan_paused(input bit ir, input logic [63:0] data, input int length, input int split,
+                               input int pause_cycles, output logic [63:0] captured);
+    captured = '0;
+    tap_move(1'b1);
+    if (ir)
+        tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int index = 0; index < length; index++) begin
+        tap_step(index == split - 1 || index == length - 1, data[index], captured[index]);
+
+        // Exit1 to Pause, stay, Exit2 and back to Shift
+        if (index == split - 1 && index != length - 1) begin
+            tap_move(1'b0);
+            repeat (pause_cycles)
+                tap_move(1'b0);
+            tap_move(1'b1);
+            tap_move(1'b0);
+        end
+    end
+
+    // Exit1, Pause, Exit2, Update, Run-Test/Idle
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+endtask
+
+// Capture straight to Exit1 and Update, with nothing shifted
+task automatic tap_scan_empty(input bit ir);
+    tap_move(1'b1);
+    if (ir)
+        tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+endtask
+
 task automatic tap_read_idcode(output logic [31:0] value);
     logic [3:0]  captured_ir;
     logic [63:0] captured;
