@@ -31,7 +31,8 @@ endef
 
 LEVELS :=
 CI_STEPS :=
-include $(sort $(wildcard flow/*/level.mk))
+# The engine comes first: the chip's rules use its stage definitions.
+include flow/viterbi_engine/level.mk flow/erdenet_chip/level.mk
 
 $(BUILD_DIR):
 	mkdir -p $(BUILD_DIR)
@@ -62,11 +63,54 @@ ci-mutants: ci-bench
 	    fi; \
 	done
 
+# Bench and coverage
+# Each level's bench runs on the RTL, and its line and branch coverage must
+# reach 90%.
 ci-bench: | $(BUILD_DIR)
 	for level in $(LEVELS); do \
 	    if [[ -f designs/$$level.json ]]; then \
-	        $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD_DIR)/ci/$$level-bench; \
+	        $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/ci/$$level-bench; \
 	    else \
 	        echo "ci-bench: $$level has no designs/$$level.json yet, no bench to run"; \
 	    fi; \
 	done
+
+# Project checks
+# The checks that the sign-off command does not make, each with a run on a
+# planted fault that must fail. They read the final databases and netlists.
+-include scripts/netlist_sim/checks.mk scripts/targets/checks.mk
+CHECKS = check-flat-timing check-targets check-scan-viterbi_engine check-scan-erdenet_chip check-four-state check-bist-cycles
+CHECK_FAULTS = $(addsuffix -fault,$(CHECKS))
+
+.PHONY: checks check-faults signoff
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: $(words $(CHECKS)) passed"
+
+check-faults:
+	@failed=""; \
+	for check in $(CHECK_FAULTS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "planted faults not caught:$$failed"; exit 1; fi; \
+	echo "check-faults: $(words $(CHECK_FAULTS)) planted faults caught"
+
+# Sign-off
+# Both levels from their sources to GDS, the sign-off command on each, then
+# the project's checks. A step that fails does not stop the later ones, and
+# the target fails at the end with the list of what failed. The chip's run
+# finds the engine's whole run in build/signoff/viterbi_engine.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory viterbi_engine-handoff || failed="$$failed viterbi_engine-flow"; \
+	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/viterbi_engine || failed="$$failed viterbi_engine-signoff"; \
+	$(MAKE) --no-print-directory erdenet_chip-gds || failed="$$failed erdenet_chip-flow"; \
+	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/erdenet_chip || failed="$$failed erdenet_chip-signoff"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory check-faults || failed="$$failed check-faults"; \
+	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels signed off and every project check passed"

@@ -33,9 +33,9 @@ model = ["tb/engine/survivor_sram_model.sv"]
 # Hardened engine, placed three times; its views come from the engine's own flow
 [[macro]]
 name = "viterbi_engine"
-lef = "build/viterbi_engine/views/viterbi_engine.lef"
+lef = "build/viterbi_engine/views_final/viterbi_engine.lef"
 gds = "build/viterbi_engine/final.gds"
-lib = { slow = "build/viterbi_engine/views/viterbi_engine_slow.lib", typical = "build/viterbi_engine/views/viterbi_engine_typ.lib", fast = "build/viterbi_engine/views/viterbi_engine_fast.lib" }
+lib = { slow = "build/viterbi_engine/views_final/viterbi_engine_slow.lib", typical = "build/viterbi_engine/views_final/viterbi_engine_typ.lib", fast = "build/viterbi_engine/views_final/viterbi_engine_fast.lib" }
 
 [files]
 synth = "build/erdenet_chip/1_synth.v"
@@ -62,3 +62,94 @@ sdc = ["constraints/erdenet_chip/mode.sdc", "constraints/erdenet_chip/clocks.sdc
 [[mode]]
 name = "jtag"
 sdc = ["constraints/erdenet_chip/mode.sdc", "constraints/erdenet_chip/clocks.sdc", "constraints/erdenet_chip/pins.sdc", "constraints/erdenet_chip/link.sdc", "constraints/erdenet_chip/stream.sdc", "constraints/erdenet_chip/control.sdc", "constraints/erdenet_chip/tap.sdc", "constraints/erdenet_chip/scan.sdc"]
+
+# Clock-domain crossings
+
+# Cell FIFO, link_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_receiver.write_gray", "u_link_receiver.write_binary[4]"]
+to = ["u_link_receiver.g_write_pointer_sync*"]
+reason = "The FIFO's write pointer crosses in Gray code, one bit changing per written cell, into a two-flop synchronizer on clk for each bit. The constraints bound each bit's path to one core period, so every sample is a value that the pointer held. Synthesis merged the top Gray bit with the equal top bit of the binary pointer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_receiver.entries"]
+to = ["u_link_receiver.fifo_cell", "u_link_receiver.fifo_frame_start"]
+reason = "A FIFO entry is written on the link_clk edge that advances the write pointer, and the head register on clk loads it only once the synchronized write pointer shows it stored, so the word has been stable for two core cycles at least."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_receiver.overflow_toggle"]
+to = ["u_link_receiver.u_overflow_sync.first_stage"]
+reason = "Each lost cell toggles one bit on link_clk, and its two-flop synchronizer on clk feeds an edge detector that sets the sticky overflow bit. Cells arrive at most once per 40 ns link cycle, about four core cycles, so no toggle is missed."
+
+# Cell FIFO, clk to link_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_receiver.read_gray", "u_link_receiver.read_binary[4]"]
+to = ["u_link_receiver.g_read_pointer_sync*"]
+reason = "The FIFO's read pointer crosses in Gray code, one bit changing per cell taken, into a two-flop synchronizer on link_clk for each bit. The head register takes at most one cell per core cycle, which is faster than link_clk, so the link side may see several steps at once, each one a legal Gray value. The constraints bound each bit's path to one core period, so every sample is a value that the pointer held. Synthesis merged the top Gray bit with the top binary bit."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.link_hold"]
+to = ["u_link_receiver.u_link_hold_sync.first_stage"]
+reason = "link_hold is a level on clk that keeps link_ready low after a reset until a commit is pending. It changes only on a path reset or a commit and crosses to link_clk through one two-flop synchronizer that resets to the held state."
+
+# SPI pins to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sck", "spi_cs_n", "spi_mosi"]
+reason = "The SPI target oversamples its pins with clk, each pin through its own two-flop synchronizer. spi_mosi changes on the falling edge of spi_sck, at most 10 MHz, so it is stable for about five core cycles around the rising edge that the target detects after the same two-stage delay."
+
+# Resets in functional modes
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist", "jtag"]
+reason = "rst_n asserts every domain's reset asynchronously and is released through a reset synchronizer on that domain's clock (core, decode, engine and FIFO on clk, link on link_clk, TAP on tck)."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.link_path_hold"]
+modes = ["func"]
+reason = "The link path hold is registered on clk from LINK_RESET, DECODE_RESET and the BIST hold. It clears the link_clk reset synchronizer asynchronously, together with the FIFO read side's synchronizer on clk, and the link side leaves reset on link_clk through that synchronizer."
+
+# Reset bypass in scan test
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "With test_mode high every domain's reset comes straight from rst_n, so that shifting never resets a chain. Scan patterns change rst_n only while the clocks are stopped, so no shift or capture edge meets a reset release."
+
+# TAP and memory BIST, tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.start_request"]
+to = ["u_jtag_tap.u_start_request_sync.first_stage"]
+reason = "The BIST start request is a level on tck, set by UPDATE_DR of MBIST_CTRL and held until acknowledged, and crosses to clk through a two-flop synchronizer. An edge detector on clk turns it into one mbist_start pulse."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.u_start_request_sync.data_out"]
+to = ["u_jtag_tap.u_start_acknowledge_sync.first_stage"]
+reason = "The synchronized start request on clk is returned as the acknowledge through a two-flop synchronizer on tck, which clears the request and completes the four-phase handshake."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.status_request"]
+to = ["u_jtag_tap.u_status_request_sync.first_stage"]
+reason = "The status request is a toggle on tck that crosses to clk through a two-flop synchronizer. It toggles again only after its acknowledge has returned."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.status_acknowledge"]
+to = ["u_jtag_tap.u_status_acknowledge_sync.first_stage"]
+reason = "The status acknowledge is a toggle on clk, changed in the cycle that the snapshot is taken, and crosses to tck through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_jtag_tap.status_snapshot"]
+to = ["u_jtag_tap.status_held"]
+reason = "The BIST status snapshot is held on clk from the moment its acknowledge toggles until the next request arrives. The TAP loads it on tck only when the synchronized acknowledge matches its request, so the snapshot has been stable for two tck cycles at least."

@@ -38,3 +38,20 @@ if {$chip_mode in {func capture flow}} {
     set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
 }
+
+# Link receiver in scan shift
+# In shift the two clocks run in phase, and scan_en makes every flop take its
+# scan input, so the link receiver's flops capture nothing from their D pins.
+# Their D paths from link_data and across the FIFO miss hold there by up to
+# 2 ns, because the link_clk tree is about 2 ns shorter than the clk tree.
+# Only the hold of those D pins is released. The chains enter on link_data
+# and cross between the clocks through lockup latches, which stay timed.
+if {$chip_mode eq "shift"} {
+    set receiver_d_pins {}
+    foreach register [get_cells [all_registers]] {
+        if {[string match u_link_receiver.* [get_full_name $register]]} {
+            lappend receiver_d_pins [get_pins -of_objects $register -filter "lib_pin_name == D"]
+        }
+    }
+    set_false_path -hold -to $receiver_d_pins
+}

@@ -12,3 +12,12 @@ if {$chip_mode eq "shift"} {
     set_output_delay -clock clk -max $scan_budget $scan_outputs
     set_output_delay -clock clk -min 0.0 $scan_outputs
 }
+
+# Scan inputs in the flow's own mode
+# The tester launches scan data with clk, in phase with link_clk in shift,
+# and each chain's first flop sits on the link_clk tree, which ends later
+# than the pad path. The flow holds clk and link_clk apart, so it times that
+# hold against link_clk, and repair delays the path into each chain.
+if {$chip_mode eq "flow"} {
+    set_input_delay -clock link_clk -min 0.0 -add_delay $scan_inputs
+}

@@ -11,6 +11,19 @@ if {$chip_mode in {func capture flow}} {
     set_output_delay -clock out_clk -min 0.0 $stream_outputs
 }
 
+# Divided clocks in the flow's own mode
+# The flow loads both corners in one session, where out_clk_div and the
+# forwarded out_clk take the slow corner's latency up to the divider at the
+# fast corner too. The flow then shows out_* hold misses of about 5.6 ns and
+# removal misses of 2.2 ns at the port registers that a session of one
+# corner does not have, and its repair strung delay cells into their reset.
+# Sign-off modes time these paths at each corner alone, so the flow leaves
+# their hold and removal to them.
+if {$chip_mode eq "flow"} {
+    set_false_path -hold -to $stream_outputs
+    set_false_path -hold -to [get_clocks out_clk_div]
+}
+
 # Stream flags in scan shift
 # Only out_data[7:0] carry scan data in shift. The tester does not sample
 # out_valid and out_frame_start then, so their paths are bounded instead.

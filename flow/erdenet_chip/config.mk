@@ -24,7 +24,7 @@ export SIGNOFF_MODE = flow
 export ABC_CLOCK_PERIOD_IN_PS = 9708
 
 # Macro and pad views by corner; synthesis maps against the slow corner
-ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/viterbi_engine/views
+ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/viterbi_engine/views_final
 include $(PROJECT_ROOT)/flow/erdenet_chip/libraries.mk
 export ADDITIONAL_LEFS = $(erdenet_chip_LEFS)
 export ADDITIONAL_LIBS = $(wordlist 2,$(words $(erdenet_chip_SLOW_LIBS)),$(erdenet_chip_SLOW_LIBS))

@@ -4,13 +4,14 @@ LEVELS += erdenet_chip
 erdenet_chip_BUILD = $(BUILD_DIR)/erdenet_chip
 
 # Engine views
-# The engine's flow writes them, and the chip's synthesis waits for that. A
-# make command line may name other views instead, which are then taken as
-# they are.
-ENGINE_VIEWS ?= $(BUILD_DIR)/viterbi_engine/views
+# The routed engine's flow writes them, and the chip's synthesis waits for
+# that and for the engine's GDS. A make command line may name other views
+# instead, such as the placed engine's in build/viterbi_engine/views, which
+# are then taken as they are.
+ENGINE_VIEWS ?= $(BUILD_DIR)/viterbi_engine/views_final
 export ENGINE_VIEWS := $(abspath $(ENGINE_VIEWS))
-ifeq ($(ENGINE_VIEWS),$(abspath $(BUILD_DIR)/viterbi_engine/views))
-  erdenet_chip_ENGINE = viterbi_engine-views
+ifeq ($(ENGINE_VIEWS),$(abspath $(BUILD_DIR)/viterbi_engine/views_final))
+  erdenet_chip_ENGINE = viterbi_engine-handoff
 endif
 include flow/erdenet_chip/libraries.mk
 
@@ -56,7 +57,7 @@ erdenet_chip-groute: erdenet_chip-7_global_route
 # Figures and pictures of the floorplan and the placement
 # The engine's areas and chain segments come from the placed database that
 # its views were written from. Other views need their own database named.
-ENGINE_DATABASE ?= $(BUILD_DIR)/viterbi_engine/6_detail_place.odb
+ENGINE_DATABASE ?= $(BUILD_DIR)/viterbi_engine/final.odb
 
 .PHONY: erdenet_chip-pictures
 erdenet_chip-pictures: erdenet_chip-6_detail_place
@@ -82,3 +83,55 @@ erdenet_chip-early-synth: erdenet_chip-1_synth
 	$(SIGNOFF) run signoff/erdenet_chip.toml --early $(erdenet_chip_BUILD)/1_synth.v --out $(BUILD_DIR)/ci/erdenet_chip-early-synth
 
 CI_STEPS += erdenet_chip-early-synth
+
+# Stages on the built clock tree
+# A stage of hold repair at the fast corner alone follows the tree, and the
+# chip's global-route stage places diodes at the engines' inputs first.
+erdenet_chip_FINISHING = flow/erdenet_chip/finishing.tcl
+$(eval $(call clocked_stage,erdenet_chip,8_cts,6_detail_place,cts.tcl,$(erdenet_chip_FINISHING)))
+
+# Hold of the divided clock, one fast-corner session a mode
+.PHONY: erdenet_chip-8_hold
+erdenet_chip-8_hold: erdenet_chip-8_cts
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 8_hold 8_cts $(erdenet_chip_BUILD)/8_hold.odb \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/hold_fast.tcl $(erdenet_chip_FINISHING) \
+	    -- bash -c 'FLOW_HOLD_MODE=func FLOW_HOLD_FROM=8_cts FLOW_HOLD_TO=8_hold_func $(OPENROAD) flow/erdenet_chip/hold_fast.tcl && \
+	        FLOW_HOLD_MODE=shift FLOW_HOLD_FROM=8_hold_func FLOW_HOLD_TO=8_hold $(OPENROAD) flow/erdenet_chip/hold_fast.tcl'
+
+.PHONY: erdenet_chip-9_route_global
+erdenet_chip-9_route_global: erdenet_chip-8_hold
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 9_route_global 8_hold $(erdenet_chip_BUILD)/9_route_global.odb \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/route_global.tcl flow/common/timing_clocked.tcl flow/common/report_clocked.sh $(erdenet_chip_FINISHING) \
+	    -- bash -c '$(OPENROAD) flow/erdenet_chip/route_global.tcl && flow/common/report_clocked.sh 9_route_global'
+
+$(eval $(call clocked_stage,erdenet_chip,10_route_detail,9_route_global,route_detail.tcl,$(erdenet_chip_FINISHING) flow/common/parasitics.tcl))
+$(eval $(call clocked_stage,erdenet_chip,11_fill,10_route_detail,fill.tcl,$(erdenet_chip_FINISHING) flow/common/parasitics.tcl))
+$(eval $(call clocked_stage,erdenet_chip,12_eco,11_fill,eco.tcl,$(erdenet_chip_FINISHING) flow/common/parasitics.tcl))
+$(eval $(call clocked_stage,erdenet_chip,final,12_eco,final.tcl,flow/common/parasitics.tcl))
+
+.PHONY: erdenet_chip-cts erdenet_chip-route
+erdenet_chip-cts: erdenet_chip-8_cts
+erdenet_chip-route: erdenet_chip-10_route_detail
+
+# GDS of the final database with the cells', SRAMs', pads' and engines'
+# layouts, then the seal ring and the density fill
+erdenet_chip_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_io.gds \
+                   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+                   $(foreach sram,$(erdenet_chip_SRAMS),$(erdenet_chip_SRAM_DIR)/gds/$(sram).gds) \
+                   $(BUILD_DIR)/viterbi_engine/final.gds
+
+.PHONY: erdenet_chip-gds erdenet_chip-stream
+erdenet_chip-stream: erdenet_chip-final
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip stream final $(erdenet_chip_BUILD)/final_stream.gds \
+	    flow/common/stream_gds.sh flow/common/gds_check.py $(erdenet_chip_GDS) \
+	    -- bash -c 'STREAM_LEFS="$(erdenet_chip_LEFS)" STREAM_GDS="$(erdenet_chip_GDS)" flow/common/stream_gds.sh erdenet_chip erdenet_chip && \
+	        mv $(erdenet_chip_BUILD)/final.gds $(erdenet_chip_BUILD)/final_stream.gds'
+
+erdenet_chip-gds: erdenet_chip-stream
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip gds stream $(erdenet_chip_BUILD)/final.gds \
+	    flow/erdenet_chip/seal_fill.sh $(wildcard flow/erdenet_chip/seal_*.py flow/erdenet_chip/fill_*.py) \
+	    -- flow/erdenet_chip/seal_fill.sh $(erdenet_chip_BUILD)/final_stream.gds $(erdenet_chip_BUILD)/final.gds erdenet_chip
+
+.PHONY: erdenet_chip-signoff
+erdenet_chip-signoff: erdenet_chip-gds viterbi_engine-signoff
+	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/erdenet_chip

@@ -5,7 +5,7 @@
 erdenet_chip_SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 erdenet_chip_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 erdenet_chip_KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-ENGINE_VIEWS ?= build/viterbi_engine/views
+ENGINE_VIEWS ?= build/viterbi_engine/views_final
 
 # The platform folder lacks the 512x32 views, so both SRAMs come from the PDK.
 erdenet_chip_LEFS = $(foreach sram,$(erdenet_chip_SRAMS),$(erdenet_chip_SRAM_DIR)/lef/$(sram).lef) \

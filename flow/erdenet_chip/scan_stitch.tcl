@@ -54,6 +54,30 @@ proc chain_shares {flops lengths} {
     return $shares
 }
 
+# A share with no synchronizer's first stage at either end
+# At the head a first stage would be the chain's first flop or follow a
+# lockup latch, and at the tail it would feed a lockup latch or an engine's
+# scan input, where it no longer feeds its second stage alone. An end that
+# is a first stage trades places with the nearest flop inside that is not.
+proc inner_first_stages {share} {
+    set count [llength $share]
+    foreach end [list 0 [expr {$count - 1}]] {
+        if {![string match *first_stage* [[lindex $share $end] getName]]} {
+            continue
+        }
+        set step [expr {$end == 0 ? 1 : -1}]
+        for {set index [expr {$end + $step}]} {$index > 0 && $index < $count - 1} {incr index $step} {
+            if {![string match *first_stage* [[lindex $share $index] getName]]} {
+                set inside [lindex $share $index]
+                lset share $index [lindex $share $end]
+                lset share $end $inside
+                break
+            }
+        }
+    }
+    return $share
+}
+
 # Lengths of count shares of total, equal to one
 proc equal_lengths {total count} {
     set lengths {}
@@ -256,11 +280,7 @@ proc stitch_level_chains {chain_count} {
         set latches 0
 
         # link_clk flops, then a lockup latch on their clock
-        # A synchronizer's first stage may not start the chain.
-        set share [lindex $link_shares $chain]
-        while {[llength $share] > 1 && [string match *first_stage* [[lindex $share 0] getName]]} {
-            set share [concat [lrange $share 1 end] [lindex $share 0]]
-        }
+        set share [inner_first_stages [lindex $link_shares $chain]]
         foreach inst $share {
             scan_data_from [$inst findITerm SCD] $previous
             set previous [net_of [$inst findITerm Q] "scan_chain_${chain}_[incr flops]"]
@@ -272,7 +292,7 @@ proc stitch_level_chains {chain_count} {
         }
 
         # clk flops of the chain's band
-        foreach inst [lindex $core_shares $chain] {
+        foreach inst [inner_first_stages [lindex $core_shares $chain]] {
             scan_data_from [$inst findITerm SCD] $previous
             set previous [net_of [$inst findITerm Q] "scan_chain_${chain}_[incr flops]"]
         }

@@ -1,0 +1,31 @@
+# Chip settings for the clock tree, routing, fill and ECO stages
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# eight sinks at most and the trunk is rebuffered every 100 um. At 200 um
+# the register file's gated branches ended 2 ns after the ungated ones,
+# and hold repair stopped at -0.96 ns.
+set ::cts_cluster_size 8
+set ::cts_cluster_diameter 60
+set ::cts_buffer_distance 100
+
+# Timing repair margins, at the slow corner for setup and the fast for hold
+set ::setup_margin 0.05
+set ::hold_margin 0.05
+
+# Antennas
+set ::antenna_diode sg13g2_antennanp
+set ::antenna_iterations 5
+set ::antenna_ratio_margin 30
+
+# Detailed routing
+set ::route_bottom_layer Metal2
+set ::route_top_layer Metal5
+# The chip enters detailed routing with global-route overflow in the gap
+# before engine 0's ports, so the router's passes are bounded and what is
+# left is reported as markers.
+set ::route_iterations 24
+
+# Fill
+# Decap cells placed after routing break the kit's M1.b spacing rule.
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
