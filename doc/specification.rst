@@ -540,6 +540,16 @@ Reset and commit
    ``STATUS`` (``COMMIT_CANCELLED``) and keeps ``link_ready`` low until the
    next commit.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit f2d0b50, the last commit that
+changed ``rtl/`` and the RTL from which both levels were first taken through
+routing, GDS and sign-off. From then on a change to ``rtl/`` needs a reason
+from a report, a design review row or a failing test, and its commit names
+that reason. Benches, constraints, flow scripts and documents are not
+frozen.
+
 Known risks
 -----------
 

@@ -60,6 +60,14 @@ signoff/pending); the cell count, which is about 48,700 against the planned
 points above 53% because the core cannot be narrower than its three macro
 columns.
 
+## RTL freeze
+
+The RTL of both levels is frozen at commit f2d0b50, the last commit that
+changed `rtl/`, from which both levels were first taken through routing, GDS
+and sign-off. From then on a change to `rtl/` needs a reason from a report,
+a design review row or a failing test, named in its commit (the
+specification, "RTL freeze").
+
 ## Documents
 
 The specification is in `doc/` (reStructuredText): the specification with
