@@ -2,6 +2,9 @@
 include = "signoff/erdenet_chip.limits.toml"
 design = "designs/erdenet_chip.json"
 
+# A 3.28 mm die with two hardened engines: every tool gets three times its time
+patience = 3
+
 # Corners of the kit, with the pad library that the RTL instantiates
 [[corner]]
 name = "slow_1p08V_125C"

@@ -104,7 +104,12 @@ erdenet_chip-9_route_global: erdenet_chip-8_hold
 	    $(erdenet_chip_INPUTS) flow/erdenet_chip/route_global.tcl flow/common/timing_clocked.tcl flow/common/report_clocked.sh $(erdenet_chip_FINISHING) \
 	    -- bash -c '$(OPENROAD) flow/erdenet_chip/route_global.tcl && flow/common/report_clocked.sh 9_route_global'
 
-$(eval $(call clocked_stage,erdenet_chip,10_route_detail,9_route_global,route_detail.tcl,$(erdenet_chip_FINISHING) flow/common/parasitics.tcl))
+.PHONY: erdenet_chip-10_route_detail
+erdenet_chip-10_route_detail: erdenet_chip-9_route_global
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 10_route_detail 9_route_global $(erdenet_chip_BUILD)/10_route_detail.odb \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/route_detail.tcl flow/common/timing_clocked.tcl flow/common/report_clocked.sh \
+	    $(erdenet_chip_FINISHING) flow/common/parasitics.tcl \
+	    -- bash -c '$(OPENROAD) flow/erdenet_chip/route_detail.tcl && flow/common/report_clocked.sh 10_route_detail'
 $(eval $(call clocked_stage,erdenet_chip,11_fill,10_route_detail,fill.tcl,$(erdenet_chip_FINISHING) flow/common/parasitics.tcl))
 $(eval $(call clocked_stage,erdenet_chip,12_eco,11_fill,eco.tcl,$(erdenet_chip_FINISHING) flow/common/parasitics.tcl))
 $(eval $(call clocked_stage,erdenet_chip,final,12_eco,final.tcl,flow/common/parasitics.tcl))

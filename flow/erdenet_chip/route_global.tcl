@@ -1,5 +1,5 @@
 # Chip global routing stage on the built tree: diodes at the engines' inputs,
-# repair with global-route wiring, then antenna diodes
+# then global routes
 
 source flow/common/setup.tcl
 source [file join $::level_dir finishing.tcl]
@@ -70,19 +70,16 @@ global_route -congestion_report_file [file join $::report_dir 9_route_global_con
     -allow_congestion -congestion_iterations 10 -verbose
 estimate_parasitics -global_routing
 
-# Repair with global-route wiring
-# Cells that repair adds or moves are routed again incrementally. Slew and
-# load were repaired on the tree's placement. With global-route wiring,
-# repair_design made no progress on the chip's 26,855 nets in 25 minutes,
-# so the ECO stage repairs them once the wires are extracted.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $::report_dir 9_route_global_congestion_repair.rpt]
+# No repair with global-route wiring
+# On the chip's global routes repair made no progress: repair_design stood
+# at its first iteration over 26,855 nets for 25 minutes, and repair_timing
+# at -5.0 ns on 563 detoured endpoints for 10. Setup and hold were met on the
+# tree's placement, and the ECO stage repairs what the extracted wires show.
 
 # Antennas
-repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin
+# Repair is left to the detailed-routing stage. Here its first round found
+# 243 violations, placed 166 diodes and was still rerouting the 2,212 nets
+# around them, through the overflowed gcells, after 12 minutes.
 check_placement -verbose
 check_antennas -report_file [file join $::report_dir 9_route_global_antennas.rpt]
 

@@ -62,13 +62,18 @@ $(eval $(call clocked_stage,viterbi_engine,12_eco,11_fill,eco.tcl,$(viterbi_engi
 $(eval $(call clocked_stage,viterbi_engine,final,12_eco,final.tcl,flow/common/parasitics.tcl))
 
 # GDS of the final database, with the kit's cell and SRAM layouts
+# Metal2 to Metal5 fill follows inside the outline: drawn alone they are
+# 9 to 22% dense, and the chip's 800 um windows over the engines need 25%.
 viterbi_engine_GDS = $(viterbi_engine_SRAM_DIR)/gds/$(viterbi_engine_SRAM).gds
 
 .PHONY: viterbi_engine-gds
 viterbi_engine-gds: viterbi_engine-final
 	@$(viterbi_engine_ENV) $(STAGE) viterbi_engine gds final $(viterbi_engine_BUILD)/final.gds \
-	    flow/common/stream_gds.sh flow/common/gds_check.py flow/viterbi_engine/level.mk flow/viterbi_engine/libraries.mk \
-	    -- bash -c 'STREAM_LEFS="$(viterbi_engine_LEFS)" STREAM_GDS="$(viterbi_engine_GDS)" flow/common/stream_gds.sh viterbi_engine viterbi_engine'
+	    flow/common/stream_gds.sh flow/common/gds_check.py flow/common/fill_shapes.py flow/viterbi_engine/level.mk flow/viterbi_engine/libraries.mk \
+	    -- bash -c 'STREAM_LEFS="$(viterbi_engine_LEFS)" STREAM_GDS="$(viterbi_engine_GDS)" flow/common/stream_gds.sh viterbi_engine viterbi_engine && \
+	        klayout -zz -rd gds=$(viterbi_engine_BUILD)/final.gds -rd seal=none -rd top=viterbi_engine -rd threads=$(THREADS) \
+	            -rd out=$(viterbi_engine_BUILD)/final_filled.gds -r flow/common/fill_shapes.py && \
+	        mv $(viterbi_engine_BUILD)/final_filled.gds $(viterbi_engine_BUILD)/final.gds'
 
 # Views of the routed engine, one corner a session, in views_final
 .PHONY: viterbi_engine-views-final viterbi_engine-handoff viterbi_engine-signoff
