@@ -6,9 +6,11 @@ and every fault found is listed here with the case that failed, its fix as
 now in the design and the run that covers it. DR-14 to DR-17 come from a
 second review of the changed plan. Every run of the engine bench and the
 chip bench passes in CI, so the rows that a bench run covers are closed. A
-row whose run belongs to a later stage (sign-off timing, the scan shift
-simulation, the chip's floorplan check) stays open until that stage, and so
-does DR-14, whose model check still fails at rate 8/9.
+row whose run belongs to a later stage (sign-off timing, the chip's
+floorplan check) stays open until that stage passes, and so does DR-14,
+whose model check still fails at rate 8/9. The sign-off runs are recorded
+in ``runs/``: "Viterbi engine sign-off" and "Chip back end and first
+sign-off run".
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +116,14 @@ does DR-14, whose model check still fails at rate 8/9.
        the chain asynchronously while it loads.
      - With ``test_mode`` high every domain's reset comes straight from
        ``rst_n``, and the register reset bits are blocked.
-     - scan shift simulation with patterns that set every register reset
-       bit
-     - open until the scan shift simulation of the scan netlist
+     - scan shift simulation (``make check-scan-viterbi_engine``,
+       ``make check-scan-erdenet_chip``): all ones shifted into every chain,
+       unloaded intact, then ``rst_n`` pulsed in test mode and every flop
+       with a reset read back at its reset value
+     - closed for the engine's final netlist (2,938 flops reset, none
+       cleared while shifting) and the chip's clock-tree netlist; the chip's
+       final netlist is in the record "Chip back end and first sign-off
+       run" in ``runs/``
    * - DR-9
      - high
      - An engine of 720 x 700 um with 192,500 um2 of survivor memory puts
@@ -198,9 +205,11 @@ does DR-14, whose model check still fails at rate 8/9.
        next frame's modulation and part lengths.
      - When the final pass ends, the output stream copies the frame's
        modulation and part lengths and uses only that copy.
-     - chip bench ``alternate``
-     - open: the ``alternate`` run passes but reports no commit taken
-       while a frame streams, so the case does not arise in it yet
+     - chip bench ``alternate``: frame N+1, of the other modulation and
+       other part lengths, is committed at N's first byte and taken into the
+       bank that N freed while N still streams (at byte 132 of 217), and N's
+       bytes are exact. An output stream that reads the live set fails it.
+     - closed, bench passes in CI
    * - DR-16
      - high
      - A frame start that comes before firmware has committed the frame's

@@ -225,8 +225,10 @@ for level, (number, clearance, side) in metal_layers.items():
     count_bars, left = fill(left, bar, bar_footprint)
     count_small = 0
     if block:
+        # The small squares sit 0.3 um inside their cell, less than the
+        # larger shapes, so their region keeps the rest of the clearance.
         small, small_footprint = fill_cell(f"fill_metal{level}_small", 1.8, 1.8, [((number, 22), (0.3, 0.3, 1.5, 1.5))])
-        count_small, _ = fill(left, small, small_footprint)
+        count_small, _ = fill(left - metal.sized(units(clearance - 0.3)), small, small_footprint)
     log(f"Metal{level}: {count} squares, {count_bars} bars and {count_small} small squares")
 
 # TopMetal1 and TopMetal2

@@ -112,7 +112,16 @@ erdenet_chip-10_route_detail: erdenet_chip-9_route_global
 	    -- bash -c '$(OPENROAD) flow/erdenet_chip/route_detail.tcl && flow/common/report_clocked.sh 10_route_detail'
 $(eval $(call clocked_stage,erdenet_chip,11_fill,10_route_detail,fill.tcl,$(erdenet_chip_FINISHING) flow/common/parasitics.tcl))
 $(eval $(call clocked_stage,erdenet_chip,12_eco,11_fill,eco.tcl,$(erdenet_chip_FINISHING) flow/common/parasitics.tcl))
-$(eval $(call clocked_stage,erdenet_chip,final,12_eco,final.tcl,flow/common/parasitics.tcl))
+
+# Final database
+# The chip's final database is taken from the filled routing. Its ECO stage
+# above is a target of its own: on this routing it would repair thousands of
+# hold misses and reroute their nets, which the first pass left out.
+.PHONY: erdenet_chip-final
+erdenet_chip-final: erdenet_chip-11_fill
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip final 11_fill $(erdenet_chip_BUILD)/final.odb \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/final.tcl flow/common/timing_clocked.tcl flow/common/report_clocked.sh flow/common/parasitics.tcl \
+	    -- bash -c '$(OPENROAD) flow/erdenet_chip/final.tcl && flow/common/report_clocked.sh final'
 
 .PHONY: erdenet_chip-cts erdenet_chip-route
 erdenet_chip-cts: erdenet_chip-8_cts

@@ -1,0 +1,26 @@
+# Final database of the chip, taken from the filled routing: checks of the
+# routed layout, then the database, DEF and netlist for sign-off and the GDS.
+# The ECO stage (12_eco) runs on its own target and is not yet in this chain.
+
+source flow/common/setup.tcl
+set ::clock_tree_built 1
+load_stage [file join $::build_dir 11_fill.odb]
+
+check_placement -verbose
+# The bounded routing may leave nets open, which sign-off's routing check
+# then lists, so they are reported here and do not stop the stage.
+if {![design_is_routed -verbose]} {
+    puts "final: some nets are not routed"
+}
+check_antennas -report_file [file join $::report_dir final_antennas.rpt]
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file [file join $::report_dir final_grid_$net.rpt]
+}
+
+# The DEF lies beside the database, where the stream's technology file
+# finds its LEFs.
+global_connect
+write_db [file join $::build_dir final.odb]
+write_def [file join $::build_dir final.def]
+write_verilog [file join $::build_dir final.v]
+report_design_area
