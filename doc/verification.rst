@@ -210,68 +210,79 @@ fails only in ``alternate``, at the byte where frame N's first level ends.
 Coverage and mutants
 --------------------
 
-CI runs ``signoff run --only lock,design,bench`` on both levels at every
-landing, and the mutants of both benches. Coverage joins CI at RTL freeze,
-and the figures below come from a run of the command's coverage and mutant
-checks on the current RTL. A surviving mutant is answered with a better
-test. CI also runs the engine flow through placement with its checks,
-and the command's ``--early`` run holds each level's constraints to the
-specification's limits.
+CI runs ``signoff run --only lock,design,bench,coverage`` on both levels at
+every landing, so line and branch coverage of 90% is held in CI, and the
+mutants of both benches. A surviving mutant is answered with a better test.
+CI also runs the engine flow through placement with its checks, and the
+command's ``--early`` run holds each level's constraints to the
+specification's limits. The figures below come from the command's coverage
+and mutant checks on the frozen RTL.
 
 ==============================  ======================  ======================  =========
 figure                          engine bench            chip bench              bar
 ==============================  ======================  ======================  =========
-lines covered                   100% (615 of 615)       98.7% (1,660 of 1,682)  90%
-branches covered                99.6% (262 of 263)      96.3% (706 of 733)      90%
-mutants caught                  27 of 30                22 of 30                26 of 30
-control-logic mutants caught    20 of 20                15 of 20                14 of 20
+lines covered                   100% (615 of 615)       99.5% (1,679 of 1,688)  90%
+branches covered                99.6% (262 of 263)      99.2% (727 of 733)      90%
+mutants caught                  27 of 30                26 of 30                26 of 30
+control-logic mutants caught    20 of 20                17 of 20                14 of 20
 ==============================  ======================  ======================  =========
 
 The engine's one missed branch is the test-mode bypass of the datapath's
 reset synchronizer, which the bench never drives. Its three surviving
 mutants (a lost reset of ``branch_last`` and of the ACS decisions, and the
 synchronizer's first stage stuck at 1) change no output. The chip bench
-misses the bar for all mutants, and the miss stands in the bench's pending
-list until better tests catch the survivors.
+meets the bar for all mutants exactly. Its seven survivors change no
+byte at the chip's pins: a register loaded before every use loses its
+reset (three mutants), the engines' restart-or-abort write is never
+reached because the chip resets the engines before their BIST, the engine
+settings are latched every cycle but never change in a decode, an idle
+engine stays clocked, and an address generator runs when unused. The
+command's proofs of these stopped at its time limit, so they stand as
+survivors and not as proved equivalent.
 
 Gate-level simulation
 ---------------------
 
 The command repeats every bench run on the synthesized and on the final
-netlist of each level, from three random starts and from all ones. The
-engine's twelve runs pass on its synthesized netlist. The chip's netlists
-and both final netlists are not simulated yet. The ``bist`` run on the final
-netlist will show that memory BIST passes on the routed design, as the
-requirements ask.
+netlist of each level, from three random starts and from all ones. All 24
+runs of the engine bench pass on its synthesized and final netlists (the
+engine's sign-off run). The chip's runs on its netlists are in the record
+"Chip back end and first sign-off run" in ``runs/``.
 
 Scripts of our own
 ------------------
 
 These scripts cover the targets that the command does not measure. Each
-fails when it cannot run. Until sign-off, every miss stands in the pending
-list with its figure.
+fails when it cannot run, and each has a fault target that plants a bad
+input and passes only when the check fails on it. ``make checks`` runs them
+all and ``make check-faults`` their fault targets.
 
-=========================  ==================================================================  ===========
-script                     what it checks                                                      status
-=========================  ==================================================================  ===========
-scan shift simulation      shifts patterns through each of the eight chains of the final       planned
-                           netlist and checks them at the ``out_data`` pads after the chain's
-                           length, across every lockup latch, with patterns that set every
-                           register reset bit (DR-8)
-four-state simulation      a short Icarus run in which no control output (``link_ready``,      planned
-                           ``out_clk``, ``out_valid``, ``out_frame_start``, ``spi_miso``,
-                           ``tdo``) is unknown after reset
-flat timing                times the chip with the engines' netlists and parasitics flat, in   planned
-                           every mode at both corners, because sign-off times the chip with
-                           the engine's Liberty view
-target checks              holds the placed design and the flow's settings to the floorplan    engine in
-                           and scan targets (utilization, keep-outs, pin sides, macro          CI, chip
-                           orientation, chains, routing layers), and checks the square core,   planned
-                           the pads on each side, the core ring inside the pads (DR-12), the
-                           ``link_clk`` insertion delay, chain lengths within 1% and a
-                           lockup latch at every domain crossing in a chain
-=========================  ==================================================================  ===========
+==============================  ==================================================================
+target                          what it checks
+==============================  ==================================================================
+``check-scan-viterbi_engine``   traces the engine's eight chains in its final netlist and shifts
+                                through them: a flush, all ones, every register at 1, then
+                                ``rst_n`` in test mode with every reset flop read back (DR-8)
+``check-scan-erdenet_chip``     the same on the chip's final netlist with both engines' netlists
+                                inside, across every lockup latch, and no synchronizer's first
+                                stage at a segment's end
+``check-four-state``            a short Icarus run of the chip RTL in which no output is unknown
+                                after reset
+``check-four-state-netlist``    the same on the chip's final netlist
+``check-bist-cycles``           memory BIST over the TAP on the chip's final netlist, within
+                                40,000 core cycles
+``check-flat-timing``           the chip timed in OpenSTA with the engines' netlists and
+                                parasitics flat, every mode, one corner a session
+``check-targets``               utilization as the plan defines it, square core, ``link_clk``
+                                insertion, chain count, lengths and lockup latches from the
+                                database, and the IR-drop shares from sign-off's report
+==============================  ==================================================================
 
-The engine's target check runs in CI on the placed engine, together with
-runs that plant a flipped macro, a moved macro and a pin on the wrong layer
-and must fail.
+Icarus does not elaborate some of the RTL's SystemVerilog (unpacked array
+parameters in ``register_file``), so ``check-four-state`` lists Icarus's
+errors on the RTL as written and then simulates the RTL as Yosys's slang
+front end elaborates it, written as plain Verilog. There an ``if`` on an
+unknown becomes a multiplexer, which is more pessimistic than the RTL.
+``check-four-state-netlist`` runs on the final netlist with the kit's
+four-state cell models. The engine's target check also runs in CI on the
+placed engine, with planted faults that must fail.
