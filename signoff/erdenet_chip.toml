@@ -156,3 +156,22 @@ scheme = "qualified"
 from = ["u_jtag_tap.status_snapshot"]
 to = ["u_jtag_tap.status_held"]
 reason = "The BIST status snapshot is held on clk from the moment its acknowledge toggles until the next request arrives. The TAP loads it on tck only when the synchronized acknowledge matches its request, so the snapshot has been stable for two tck cycles at least."
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Scan stitching puts a lockup latch at every change from link_clk to clk flops and after the engines' segments in each of the eight chains. Each is open while its clock is low, so the next flop sees the data half a cycle later in shift."
+
+# Scan
+# The floorplan stage swaps every chip flop for a scan flop and the global
+# placement stage stitches eight chains from link_data[7:0] through both
+# engines' segments to the out_data[7:0] multiplexers, with lockup latches.
+# The netlists are compared in functional use, with scan_en and test_mode low.
+# The engines' scan inputs are then held low too: with scan_en low an engine
+# takes nothing from them, as its own sign-off run compares it.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0, "viterbi_engine/scan_in*" = 0 }
+ports = ["out_data*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the floorplan and placement stages"

@@ -1,0 +1,145 @@
+Chip back end and first sign-off run
+====================================
+
+The chip was taken from its placed database through the clock tree, a
+fast-corner hold stage, global and detailed routing, fill and the ECO stage
+to ``final.odb`` and a GDS with seal ring and density fill, on the routed
+engine's views (``build/viterbi_engine/views_final``, written one corner a
+session). The engine itself passed its whole sign-off run first (SIGNOFF
+PASS, 29 checks, figures in ``runs/signoff.csv``).
+
+Clock tree
+----------
+
+The first tree put 5.6 ns of hold misses on ``out_*`` and 2.2 ns of removal
+misses on the output stream's port registers, and repair strung up to six
+delay cells into their reset, which then missed recovery by 0.57 ns. A
+session with the fast corner alone showed neither miss::
+
+    8_cts func ... hold_fast_worst -5.632      (both corners in one session)
+    WORST func fast min 2.5e-11                 (fast corner alone)
+
+With both corners loaded, ``out_clk_div`` takes the slow corner's latency up
+to its divider at the fast corner too. The flow's own SDC mode now leaves
+the hold and removal of that clock to a stage of its own, ``8_hold``, which
+reads the fast corner alone in func and then in shift mode and repairs hold
+there, as sign-off times it. In func it found the real misses of the divided
+clock (-1.011 ns, at ``out_valid`` and the port registers' reset) and mended
+them with 62 delay cells.
+
+In shift mode the link receiver's D pins missed hold by 2.0 ns, because the
+``link_clk`` tree is about 2 ns shorter than the ``clk`` tree and the two
+clocks run in phase there. ``scan_en`` makes every flop take its scan input
+in shift, so those D pins capture nothing and their hold is released in
+shift alone. The scan inputs' own path into each chain's first flop missed
+hold by 0.51 ns against the ``link_clk`` tree. The flow's mode holds the two
+clocks apart, so it did not see this, and it now times that hold against
+``link_clk``.
+
+Two other trees were tried and dropped. Rebuffering the trunk every 200 um
+in place of 100 um put the register file's gated branches 2 ns after the
+ungated ones, and hold repair stopped at -0.96 ns. Moving the decision SRAMs
+80 um in from the engines' port gap changed the placement so that repair
+needed 2,464 hold buffers and global routing overflowed more (41,950).
+
+=====================  ===============  ===============  ================
+tree                   setup slow (ns)  hold fast (ns)   hold buffers
+=====================  ===============  ===============  ================
+100 um, kept           +0.100           +0.034           756 + 68
+200 um                 -0.796           -0.955           34
+100 um, SRAMs moved    -0.788           -1.362           2,464
+=====================  ===============  ===============  ================
+
+Setup and hold here are from a session of one corner in func mode with
+placement parasitics. ``link_clk`` reaches its registers within 1.11 to
+2.26 ns at the slow corner, inside the 3.5 ns of the requirements.
+
+Global routing
+--------------
+
+Global routing overflowed after the tree, where it had not before
+(16,464 against 0 at ``7_global_route``). The overflow lies around the two
+decision SRAMs beside engine 0 and in the 50 um gap before its ports, where
+the register file's configuration wires meet the engine, and most of it is
+in gcells over the SRAMs, which have no horizontal capacity. After the
+first tree 375 of its buffers stood in that gap, and with the clock nets'
+double-spacing rules the router dropped those rules net by net and started
+its extra iterations again. The clock nets now route without those rules, and the
+stage accepts the overflow after ten extra iterations and leaves it to the
+detailed router.
+
+Repair with global-route wiring made no progress on this chip:
+``repair_design`` stood at its first iteration over 26,855 nets for 25
+minutes, and ``repair_timing`` at -5.0 ns on 563 detoured endpoints for 10.
+Antenna repair placed 166 diodes and was still rerouting 2,212 nets after
+12 minutes. The stage now routes and checks only, and repair moves to the
+detailed-routing and ECO stages, which see extracted wires.
+
+Detailed routing
+----------------
+
+Detailed routing ran two passes in 68 minutes on four threads and left
+25,944 markers, nearly all shorts and spacing on Metal2 to Metal5 in the
+overflowed region before engine 0::
+
+    [INFO DRT-0199]   Number of violations = 64609.
+    [INFO DRT-0199]   Number of violations = 25944.
+    Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing     2488      0     83      0   1943      0    548
+    Short             6623     18   2825      1   8298      1   2894
+    [INFO ANT-0002] Found 213 net violations.
+
+The stage's timing, extracted, with both corners in one session (so the
+divided clock's hold figures carry the mixing described above)::
+
+    10_route_detail func  setup_slow_worst -3.798 tns -147.714 hold_fast_worst -6.485 tns -1452.539
+    10_route_detail shift setup_slow_worst  2.296 tns    0.000 hold_fast_worst -1.992 tns -1098.357
+
+The worst setup path is the recovery of the output stream's port registers
+from the decode reset, at the slow corner. The 8_hold stage had delayed that
+reset for removal at the fast corner, and the same delay cells are about
+twice as slow at the slow corner. The clock nets of the macro tree grew
+from about 0.4 ns at placement to 2.6 and 2.8 ns once routed: the tree
+builder clusters the SRAMs, clock gates and engines in groups of four up
+to 2,200 um across, and those long nets detour round the SRAMs. That skew
+is behind most of the hold misses.
+
+Where the pass stops
+--------------------
+
+The report stage after detailed routing extracts the chip once for each of
+its five modes and took 25 minutes, and the fill, final, stream and sign-off
+steps did not fit the time left after it. The fill, final database and GDS
+were then made by the stage scripts run by hand (``flow/common/fill.tcl``,
+``flow/erdenet_chip/final.tcl``, ``flow/common/stream_gds.sh``,
+``flow/erdenet_chip/seal_fill.sh``), without their stage reports, so
+``make`` runs them again. The chip's ECO stage was not run. The chip has
+no sign-off run on its routed layout yet. Its function groups ran on the
+frozen RTL::
+
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_frame_cycles=1.3016e+05 bench_mbist_cycles=10594 synth_cells=17835
+
+and its crossings check, on the tree database with the 14 listed schemes,
+passed 21 of 22 items, the miss being the stitching fault that the stitcher
+now avoids.
+
+What the next pass must change
+------------------------------
+
+* The macro tree: cluster the SRAMs, clock gates and engines by distance
+  (``-macro_clustering_max_diameter`` well under 2,200 um), or hang them on
+  the register tree, so that no clock net detours round the SRAMs.
+* The gap before engine 0's ports: global routing overflows there only
+  after the tree and hold repair, which add hundreds of buffers to it.
+  Fewer hold buffers (a balanced macro tree) and a wider gap are the two
+  levers.
+* The divided clock's reset: a removal fix at the fast corner that does
+  not break recovery at the slow one, for instance a reset for the port
+  registers taken from the divided clock's own synchronizer.
+* Repair at global route and antenna repair need the overflow gone first,
+  after which the ECO stage can run on the chip.

@@ -19,46 +19,43 @@ is in runs/pictures/viterbi_engine_placed.png.
 
 ## Targets and measured figures
 
-Figures from the commit that holds this README. Placement figures come from
-ideal clocks with wire estimates, and the engine's figures at the chip level
-rest on its abstract views from placement, so they are estimates until the
-clock tree, routing and sign-off runs exist.
+The engine's figures come from its sign-off run on its routed, filled GDS
+(commit 65f97c1, SIGNOFF PASS). The chip's come from its first pass through
+the clock tree and two passes of detailed routing, described in
+runs/erdenet_chip-signoff.rst; the chip has no sign-off run on its routed
+layout yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine placed WNS +1.716 ns (func), +0.190 ns (capture), +1.716 ns (mbist), +12.306 ns (shift), TNS 0; chip placed WNS +0.217 ns in func, capture, mbist and jtag, +3.137 ns in shift, TNS 0 (global route reads -6.206 ns on detoured nets, unrepaired) | `make viterbi_engine-place`, `make erdenet_chip-place`, runs/ |
-| hold at fast | no negative slack | engine -0.142 ns, chip -0.187 ns, both before the clock tree | same |
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine sign-off: setup +0.906 ns (func, mbist), +0.036 ns (capture), +12.152 ns (shift), TNS 0; chip after the tree (one corner, placement wires) +0.100 ns func; chip after detailed routing -3.798 ns func, TNS -147.7 (port-register recovery) | `make viterbi_engine-signoff`, chip record in runs/ |
+| hold at fast | no negative slack | engine sign-off +0.052 ns; chip after the tree and the fast-corner hold stage +0.034 ns (func), +0.050 ns (shift); after routing -6.485 ns (both corners in one session) | same |
 | frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,156 (two engines) | chip bench, `+test=workload` |
-| memory BIST | all memories, at most 40,000 cycles | 10,594 cycles, RTL | chip bench, `+test=bist` |
-| utilization | square core, 53% | engine 61.5% (cell density 51.7%), chip 56.1% (die 3,280 um, core 2,560 x 2,555 um) | placement runs |
+| memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's clock-tree netlist | chip bench `+test=bist`, `make check-bist-cycles` |
+| utilization | square core, 53% | engine 66.4% after its tree; chip 56.1% at placement (die 3,280 um, core 2,560 x 2,555 um) | sign-off, placement runs |
 | cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 17,708, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
-| scan | eight placement-ordered chains, lengths within 1%, lockup latches | 8 chains of 1,220 to 1,221 flops (0.08% apart), 2 lockup latches and 2 engine segments each | chip placement |
-| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns | constrained; not yet timed with a clock tree | open |
-| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | not yet measured | open |
-| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine: SIGNOFF FAIL, DRC 0, LVS 0, routing and antennas clean, setup +0.036 ns (capture) and hold +0.052 ns; final-netlist bench, power and IR listed in signoff/pending (runs/viterbi_engine-signoff.rst); chip not yet routed | open |
-
-The bench figures come from commit ea65099, the engine's placement from
-f9f3383 and the chip's placement from a71568d, each rebuilt by `make` from
-that commit. `make ci` passed on a clean clone of commit 344902a with an empty HOME in 901 s.
+| scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 375 to 376 flops; chip 8 chains of 1,220 to 1,221 flops, 2 lockup latches each, flush and DR-8 reset patterns pass (clock-tree netlist) | `make check-scan-*` |
+| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | insertion 1.11 to 2.26 ns at slow after the tree; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | chip record, chip bench |
+| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.040% at 51.8 mW; chip not yet measured | engine sign-off |
+| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (DRC 0, LVS pass, antennas and routing clean); chip routed with 25,944 router markers, no sign-off run yet | open |
 
 ## Closed and open
 
-Closed: the specification and interface, the bit-exact reference model and
-its cases, the full RTL at both levels with `NUM_ENGINES` = 2, the engine
-bench (12 runs, 100% of lines, 27 of 30 and 20 of 20 mutants) and the chip
-bench (12 runs, 99.2% of lines and 96.7% of branches, 26 of 30 and 17 of 20
-mutants), both in CI, and both levels placed with setup met at the slow
-corner, on the plan's floorplan with the engine grown to 900 x 1100 um.
+Closed: the specification and interface, the bit-exact model and its
+cases, the frozen RTL at both levels with `NUM_ENGINES` = 2, both benches
+in CI with coverage (engine 100% of lines and 99.6% of branches, chip
+99.5% and 99.2%), the engine signed off on its routed and filled GDS, the
+chip's constraints for every mode with its crossings listed, and the
+project's own netlist checks (scan shift with DR-8 patterns, four-state
+reset, BIST cycles).
 
-Open: the chip's clock tree, routing and GDS, and a passing `signoff run`
-at both levels (the design is not signed off; the engine's first whole run
-fails on the final-netlist bench, see runs/); hold, which waits for the clock tree;
-the look-ahead check at rate 8/9 (457 bit errors against 414 for full
-trace-back over 362,400 bits, above its stated margin of 440, listed in
-signoff/pending); the cell count, which is about 48,700 against the planned
-31,000 because an engine maps to about 17,700 cells; and utilization, 3.1
-points above 53% because the core cannot be narrower than its three macro
-columns.
+Open: the chip's back end. Its clock tree puts the SRAMs, clock gates and
+engines on a macro tree whose nets detour round the SRAMs once routed,
+global routing overflows before engine 0's ports, and two passes of
+detailed routing leave 25,944 markers; the chip has no sign-off run on its
+layout. Also open: the look-ahead check at rate 8/9 (457 bit errors against
+414 for full trace-back, over its margin of 440, in signoff/pending), the
+cell count (about 48,700 against 31,000) and utilization (56.1% against
+53%).
 
 ## RTL freeze
 
@@ -89,7 +86,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the mutants
+It runs `signoff run --only lock,design,bench,coverage` at both levels, the mutants
 of both benches, the model's self-tests, the engine flow through placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), the floorplan and scan target script with a
@@ -102,7 +99,16 @@ Other targets:
 | `make viterbi_engine-place` | the engine through detailed placement, a database a stage |
 | `make viterbi_engine-views` | the engine's abstract LEF and Liberty for the chip |
 | `make erdenet_chip-place` | the chip through detailed placement |
+| `make viterbi_engine-handoff` | the engine to its filled GDS and its routed views, one corner a session |
+| `make viterbi_engine-signoff` | the engine's whole sign-off run |
+| `make erdenet_chip-gds` | the chip through the tree, routing, fill and its GDS with seal ring and fill |
+| `make checks`, `make check-faults` | the project's own checks, and their planted faults that must fail |
+| `make signoff` | both levels from the sources to GDS, the sign-off command on each, then the project's checks |
 | `make model` | the model's self-tests and the look-ahead check |
+
+`make signoff` has not yet run end to end from a clean checkout: the
+engine's flow alone takes about three hours, most of it detailed routing
+and the ECO stage, and the chip's did not reach sign-off in this pass.
 
 `build/` is a link made by hand to a folder outside the checkout and is never
 committed. Every stage reruns when the content of its inputs changes.
