@@ -108,25 +108,50 @@ Where the pass stops
 --------------------
 
 The report stage after detailed routing extracts the chip once for each of
-its five modes and took 25 minutes, and the fill, final, stream and sign-off
-steps did not fit the time left after it. The fill, final database and GDS
-were then made by the stage scripts run by hand (``flow/common/fill.tcl``,
+its five modes and took 25 minutes, and the fill, final and GDS steps were
+then run by their scripts by hand (``flow/common/fill.tcl``,
 ``flow/erdenet_chip/final.tcl``, ``flow/common/stream_gds.sh``,
-``flow/erdenet_chip/seal_fill.sh``), without their stage reports, so
-``make`` runs them again. The chip's ECO stage was not run. The chip has
-no sign-off run on its routed layout yet. Its function groups ran on the
-frozen RTL::
+``flow/erdenet_chip/seal_fill.sh``) without their stage reports, so
+``make`` runs them again. The stream's own check, ``gds_check.py``, failed
+on the chip: it counts pins on Metal3 and TopMetal1, where the engine has
+its ports, and the chip's ports are its pads. The chip's fill first stopped
+because the engines' GDS already holds cells named ``fill_metal2`` and so
+on; the chip's fill cells now carry the top cell's name. The chip's ECO
+stage was not run.
 
-    PASS  design       14 of 14 items passed
-    PASS  size         2 of 2 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  bench        17 of 17 items passed
-    PASS  mutants      2 of 2 items passed
-    figures: bench_frame_cycles=1.3016e+05 bench_mbist_cycles=10594 synth_cells=17835
+The sign-off command ran on the routed chip group by group, each with its
+own output folder, and the groups that had ended by the time of this record
+gave::
 
-and its crossings check, on the tree database with the 14 listed schemes,
-passed 21 of 22 items, the miss being the stitching fault that the stitcher
-now avoids.
+    PASS  placement    3 of 3 items passed
+    PASS  crossings    22 of 22 items passed
+    PASS  grid         11 of 11 items passed
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 213 nets break an antenna rule
+    PASS  structure    7 of 7 items passed       (lockup latches allowed)
+    PASS  equiv        6 of 6 items passed       (scan declared as inserted)
+    PASS  power        4 of 4 items passed       160.7 mW, each engine at its own 51.8 mW
+    PASS  ir           2 of 2 items passed       1.02% (at most 1.1)
+    FAIL  gatesim      0 of 24 items passed
+
+The function groups ran earlier on the frozen RTL: design, size, coverage,
+bench and mutants pass (``bench_frame_cycles`` 130,156, ``bench_mbist_cycles``
+10,594).
+
+Both gate-level failures are real findings. From the all-ones start every
+run stops at 0 ns, because the chip bench's output monitor reads
+``out_frame_start`` before ``rst_n`` has cleared it (a bench fault). From
+the second and third random starts every run stops in mid-decode on the
+engine's assertion that a new block reaches the bit-reverse buffer only
+once the last one has moved on. The chip has 2,012 flops without a reset,
+the engine's ``bit_valid`` among them, and an unreset register whose value
+reaches the decode from a random power-up is the likely cause. The first
+random start passes. This needs an RTL change, made under the freeze rule
+with this report as its reason.
+
+The timing groups, drc and lvs had not ended when this record was written,
+and the closing figures of the chip's slack therefore come from the flow's
+own reports above.
 
 What the next pass must change
 ------------------------------

@@ -147,6 +147,10 @@ fill_cells = set()
 
 
 def fill_cell(name, width, height, shapes):
+    # The chip's stream holds the engines' own fill cells, so the chip's
+    # carry the top cell's name.
+    if not block:
+        name = f"{top}_{name}"  # noqa: F821
     if layout.has_cell(name):
         fail(f"{gds} already holds a cell {name}")  # noqa: F821
     cell = layout.create_cell(name)

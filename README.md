@@ -21,22 +21,21 @@ is in runs/pictures/viterbi_engine_placed.png.
 
 The engine's figures come from its sign-off run on its routed, filled GDS
 (commit 65f97c1, SIGNOFF PASS). The chip's come from its first pass through
-the clock tree and two passes of detailed routing, described in
-runs/erdenet_chip-signoff.rst; the chip has no sign-off run on its routed
-layout yet.
+the clock tree and two passes of detailed routing, and from sign-off groups
+run one by one on that layout, described in runs/erdenet_chip-signoff.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine sign-off: setup +0.906 ns (func, mbist), +0.036 ns (capture), +12.152 ns (shift), TNS 0; chip after the tree (one corner, placement wires) +0.100 ns func; chip after detailed routing -3.798 ns func, TNS -147.7 (port-register recovery) | `make viterbi_engine-signoff`, chip record in runs/ |
 | hold at fast | no negative slack | engine sign-off +0.052 ns; chip after the tree and the fast-corner hold stage +0.034 ns (func), +0.050 ns (shift); after routing -6.485 ns (both corners in one session) | same |
 | frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,156 (two engines) | chip bench, `+test=workload` |
-| memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's clock-tree netlist | chip bench `+test=bist`, `make check-bist-cycles` |
+| memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's routed netlist | chip bench `+test=bist`, `make check-bist-cycles` |
 | utilization | square core, 53% | engine 66.4% after its tree; chip 56.1% at placement (die 3,280 um, core 2,560 x 2,555 um) | sign-off, placement runs |
 | cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 17,708, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
-| scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 375 to 376 flops; chip 8 chains of 1,220 to 1,221 flops, 2 lockup latches each, flush and DR-8 reset patterns pass (clock-tree netlist) | `make check-scan-*` |
+| scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 375 to 376 flops; chip 8 chains of 1,220 to 1,221 flops, 2 lockup latches each, flush and DR-8 reset patterns pass on the routed netlist | `make check-scan-*` |
 | link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | insertion 1.11 to 2.26 ns at slow after the tree; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | chip record, chip bench |
-| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.040% at 51.8 mW; chip not yet measured | engine sign-off |
-| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (DRC 0, LVS pass, antennas and routing clean); chip routed with 25,944 router markers, no sign-off run yet | open |
+| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.040% at 51.8 mW; chip 1.02% at 160.7 mW on the routed chip | sign-off `ir` |
+| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (DRC 0, LVS pass, antennas and routing clean); chip routed with 25,944 router markers, its sign-off groups run one by one (antenna, gatesim fail; equiv, crossings, structure, grid, power, ir pass), drc and lvs not yet run | open |
 
 ## Closed and open
 
