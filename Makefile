@@ -78,7 +78,7 @@ ci-bench: | $(BUILD_DIR)
 # Project checks
 # The checks that the sign-off command does not make, each with a run on a
 # planted fault that must fail. They read the final databases and netlists.
--include scripts/netlist_sim/checks.mk scripts/targets/checks.mk
+include scripts/netlist_sim/checks.mk scripts/targets/checks.mk
 CHECKS = check-flat-timing check-targets check-scan-viterbi_engine check-scan-erdenet_chip check-four-state \
     check-four-state-netlist check-bist-cycles
 CHECK_FAULTS = $(addsuffix -fault,$(CHECKS))
