@@ -149,9 +149,39 @@ reaches the decode from a random power-up is the likely cause. The first
 random start passes. This needs an RTL change, made under the freeze rule
 with this report as its reason.
 
-The timing groups, drc and lvs had not ended when this record was written,
-and the closing figures of the chip's slack therefore come from the flow's
-own reports above.
+The layout and timing groups then ended as follows (the structure, equiv
+and rtl lines of that run predate the scan and latch entries, and structure
+and equiv pass with them, as above)::
+
+    PASS  macros       15 of 15 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      21 of 21 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  40 of 40 items passed
+    PASS  sdc          54 of 54 items passed
+    PASS  levels       1 of 1 items passed
+    FAIL  routing      3 of 19 items passed   (2,457 Metal2 shorts, 2,441 Metal2 spacing, 2,069 Metal4 spacing, ...)
+    FAIL  electrical   16 of 46 items passed  (585 slew misses at slow, worst 6.96 ns at an engine-input diode; 10 pF on the output pads over their Liberty limit)
+    FAIL  clocks       28 of 34 items passed  (clock slew 1.22 ns at typical at the decision SRAMs' read flops; port skew 1.29 ns in shift)
+    FAIL  slack        71 of 99 items passed
+
+===========  ==================  ==================  ==================
+mode         setup slow (ns)     hold slow / typ     hold fast (ns)
+===========  ==================  ==================  ==================
+func         -3.798, TNS -147.7  -2.624 / -2.106     -1.992, TNS -1,099
+capture      -3.798, TNS -147.7  -2.624              (as func)
+shift        met                 -2.624 / -2.106     -1.992, TNS -1,098
+mbist, jtag  met                 met                 met
+===========  ==================  ==================  ==================
+
+Removal at the register file's bank configuration from the core reset
+misses by 1.32 to 1.83 ns at every corner. The worst setup path runs from
+the pass scheduler into engine 0's configuration port, and the worst hold
+paths into engine 0's ports and into the bank configuration's scan inputs,
+all in the overflowed region, on the macro tree's late clock nets.
+
+drc and lvs were not run on the chip: its GDS with seal ring and fill was
+still being written when this record was closed.
 
 What the next pass must change
 ------------------------------
