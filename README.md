@@ -15,7 +15,9 @@ units and the SRAMs.
 The placed chip, 3,280 um square: cell SRAMs in the west column, metric and
 decision SRAMs around the chip logic in the middle, the two engines east,
 and the 67-pad ring. Standard cells are drawn as density. The placed engine
-is in runs/pictures/viterbi_engine_placed.png.
+is in runs/pictures/viterbi_engine_placed.png. The chip's final database after its first
+routing pass, with filler cells and the power grid, is in
+runs/pictures/erdenet_chip_final.png.
 
 ## Targets and measured figures
 
