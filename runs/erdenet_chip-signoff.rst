@@ -180,8 +180,20 @@ the pass scheduler into engine 0's configuration port, and the worst hold
 paths into engine 0's ports and into the bank configuration's scan inputs,
 all in the overflowed region, on the macro tree's late clock nets.
 
-drc and lvs were not run on the chip: its GDS with seal ring and fill was
-still being written when this record was closed.
+The GDS with seal ring and fill took 10 minutes to write (peak 1.5 GB).
+Its own area sums over the die give every layer within the kit's global
+limits but Metal2, at 33.3% against the minimum of 35% (19.8% drawn and
+13.5% fill), because the chip's Metal2 fill keeps 1 um from a Metal2 that
+the router used densely::
+
+    layer        drawn    fill   total   kit limits
+    Activ       32.32%   6.76%  39.07%      35..55%
+    Metal1      29.10%  14.58%  43.69%      35..60%
+    Metal2      19.77%  13.52%  33.30%      35..60%
+    Metal3      34.78%  12.51%  47.29%      35..60%
+
+The kit's drc and lvs decks started on that GDS as this record was
+written, and their result is not part of it.
 
 What the next pass must change
 ------------------------------
