@@ -130,6 +130,7 @@ gave::
             fail nets: 213 nets break an antenna rule
     PASS  structure    7 of 7 items passed       (lockup latches allowed)
     PASS  equiv        6 of 6 items passed       (scan declared as inserted)
+    PASS  rtl          6 of 6 items passed       (scan declared as inserted)
     PASS  power        4 of 4 items passed       160.7 mW, each engine at its own 51.8 mW
     PASS  ir           2 of 2 items passed       1.02% (at most 1.1)
     FAIL  gatesim      0 of 24 items passed
