@@ -5,6 +5,11 @@ design = "designs/erdenet_chip.json"
 # A 3.28 mm die with two hardened engines: every tool gets three times its time
 patience = 3
 
+# The routed engine's views; CI's early run on the synthesized chip takes
+# the placed engine's (-D engine_views=build/viterbi_engine/views)
+[vars]
+engine_views = "build/viterbi_engine/views_final"
+
 # Corners of the kit, with the pad library that the RTL instantiates
 [[corner]]
 name = "slow_1p08V_125C"
@@ -36,9 +41,9 @@ model = ["tb/engine/survivor_sram_model.sv"]
 # Hardened engine, placed three times; its views come from the engine's own flow
 [[macro]]
 name = "viterbi_engine"
-lef = "build/viterbi_engine/views_final/viterbi_engine.lef"
+lef = "$engine_views/viterbi_engine.lef"
 gds = "build/viterbi_engine/final.gds"
-lib = { slow = "build/viterbi_engine/views_final/viterbi_engine_slow.lib", typical = "build/viterbi_engine/views_final/viterbi_engine_typ.lib", fast = "build/viterbi_engine/views_final/viterbi_engine_fast.lib" }
+lib = { slow = "$engine_views/viterbi_engine_slow.lib", typical = "$engine_views/viterbi_engine_typ.lib", fast = "$engine_views/viterbi_engine_fast.lib" }
 
 [files]
 synth = "build/erdenet_chip/1_synth.v"

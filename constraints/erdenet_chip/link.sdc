@@ -42,10 +42,12 @@ if {$chip_mode in {func capture flow}} {
 # Link receiver in scan shift
 # In shift the two clocks run in phase, and scan_en makes every flop take its
 # scan input, so the link receiver's flops capture nothing from their D pins.
-# Their D paths from link_data and across the FIFO miss hold there by up to
+# Their D paths across the FIFO from link_clk flops miss hold there by up to
 # 2 ns, because the link_clk tree is about 2 ns shorter than the clk tree.
-# Only the hold of those D pins is released. The chains enter on link_data
-# and cross between the clocks through lockup latches, which stay timed.
+# Only the hold of those paths is released. The paths from the link_data
+# pads stay timed, as in the synthesized netlist they are the only ones from
+# those ports, and the flow delays them for the chains' sake anyway. The
+# chains cross between the clocks through lockup latches, which stay timed.
 if {$chip_mode eq "shift"} {
     set receiver_d_pins {}
     foreach register [get_cells [all_registers]] {
@@ -53,5 +55,5 @@ if {$chip_mode eq "shift"} {
             lappend receiver_d_pins [get_pins -of_objects $register -filter "lib_pin_name == D"]
         }
     }
-    set_false_path -hold -to $receiver_d_pins
+    set_false_path -hold -from [get_clocks link_clk] -to $receiver_d_pins
 }

@@ -79,8 +79,13 @@ erdenet_chip-checks: erdenet_chip-6_detail_place
 erdenet_chip-early: erdenet_chip-6_detail_place
 	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(THREADS) --early $(erdenet_chip_BUILD)/6_detail_place.odb --out $(BUILD_DIR)/ci/erdenet_chip-early-placed
 
-erdenet_chip-early-synth: erdenet_chip-1_synth
-	$(SIGNOFF) run signoff/erdenet_chip.toml --early $(erdenet_chip_BUILD)/1_synth.v --out $(BUILD_DIR)/ci/erdenet_chip-early-synth
+# CI builds the engine through placement only, so its early run on the
+# chip's synthesis takes the placed engine's views, in a build folder of
+# its own.
+erdenet_chip-early-synth: viterbi_engine-views
+	$(MAKE) --no-print-directory erdenet_chip-1_synth ENGINE_VIEWS=$(BUILD_DIR)/viterbi_engine/views BUILD_DIR=$(BUILD_DIR)/ci/placed_views
+	$(SIGNOFF) run signoff/erdenet_chip.toml -D engine_views=$(BUILD_DIR)/viterbi_engine/views \
+	    --early $(BUILD_DIR)/ci/placed_views/erdenet_chip/1_synth.v --out $(BUILD_DIR)/ci/erdenet_chip-early-synth
 
 CI_STEPS += erdenet_chip-early-synth
 
