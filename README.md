@@ -37,7 +37,7 @@ run one by one on that layout, described in runs/erdenet_chip-signoff.rst.
 | scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 375 to 376 flops; chip 8 chains of 1,220 to 1,221 flops, 2 lockup latches each, flush and DR-8 reset patterns pass on the routed netlist | `make check-scan-*` |
 | link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | insertion 1.11 to 2.26 ns at slow after the tree; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | chip record, chip bench |
 | IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.040% at 51.8 mW; chip 1.02% at 160.7 mW on the routed chip | sign-off `ir` |
-| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (DRC 0, LVS pass, antennas and routing clean); chip routed with 25,944 router markers, its sign-off groups run one by one (antenna, gatesim fail; equiv, crossings, structure, grid, power, ir pass), drc and lvs not yet run | open |
+| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (DRC 0, LVS pass, antennas and routing clean); chip routed with 25,944 router markers, its sign-off groups run one by one (routing, antenna, slack, electrical, clocks and gatesim fail; placement, grid, macros, crossings, structure, equiv, rtl, parasitics, corners, sdc, constrained, exceptions, levels, power and ir pass), drc and lvs not yet judged; misses in signoff/pending | open |
 
 ## Closed and open
 
@@ -92,6 +92,8 @@ of both benches, the model's self-tests, the engine flow through placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), the floorplan and scan target script with a
 planted-fault run that must fail, and `signoff run --early` at each level.
+The chip's early run judges its synthesized netlist against the placed
+engine's views, which CI builds, in a build folder of its own.
 
 Other targets:
 
