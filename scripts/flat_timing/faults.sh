@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Planted faults for flat timing, each of which must fail with its own message (faults.sh)
-# Takes the same FLAT_* settings as run_flat.sh and times mode func at the
-# slow corner with one input replaced.
 
 set -euo pipefail
 
@@ -15,14 +13,16 @@ engine_nominal=${FLAT_FAULT_NOMINAL:-build/viterbi_engine/parasitics/final_func.
 
 # Planted inputs
 # A delay chain in front of one ACS flop inside the engine, seen only when the
-# engine is timed from its netlist
-python3 scripts/flat_timing/plant_delay.py "$engine_netlist" "$planted/viterbi_engine_delay.v" --instance "$delay_instance"
+# engine is timed from its netlist. Sixteen cells add about 9.5 ns at the slow
+# corner, so the planted path is the worst even while other paths miss.
+python3 scripts/flat_timing/plant_delay.py "$engine_netlist" "$planted/viterbi_engine_delay.v" --instance "$delay_instance" --count 16
 
 # link_ready without its output delays, an unconstrained endpoint in func
 link_sdc=constraints/erdenet_chip/link.sdc
 grep -v 'set_output_delay.*link_ready' "$link_sdc" >"$planted/link.sdc"
 
 # One fault a run: name, expected text in the summary, then settings
+# Each run times mode func at the slow corner with one input replaced.
 run_fault() {
     local fault=$1 expected=$2
     shift 2

@@ -195,12 +195,24 @@ sta::set_gated_clk_checks_enabled 1
 
 # Annotation
 # A driver whose pin drives nothing (a tree's dummy load, an unused SRAM
-# output) has no wire to annotate and is counted apart.
+# output) has no wire to annotate, nor has a port's net that only joins a pad
+# to its bond pad by abutment. Both are counted apart.
+proc pad_net {net} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {!([string match bondpad_* $cell] || ([string match sg13g2_IOPad* $cell] && [get_property $pin lib_pin_name] eq "pad"))} {
+            return 0
+        }
+    }
+    return [expr {[llength [get_ports -quiet -of_objects $net]] == 1}]
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set unannotated_nets {}
 set floating_outputs 0
+set pad_nets 0
 foreach line [split $annotation \n] {
     if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count] && $count > 0} {
         fail "$count drivers are partially unannotated"
@@ -216,6 +228,8 @@ foreach line [split $annotation \n] {
     set net [$pin net]
     if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
         incr floating_outputs
+    } elseif {[pad_net $net]} {
+        incr pad_nets
     } else {
         lappend unannotated_nets [get_full_name $net]
     }
@@ -350,7 +364,7 @@ foreach file $::env(FLAT_NETLISTS) {
 foreach line $spef_lines {
     puts $stream "parasitics $line"
 }
-puts $stream "unannotated nets [llength $unannotated_nets], outputs that drive nothing $floating_outputs"
+puts $stream "unannotated nets [llength $unannotated_nets], outputs that drive nothing $floating_outputs, pad to bond pad nets $pad_nets"
 foreach line $setup_lines {
     puts $stream "check_setup $line"
 }

@@ -623,19 +623,40 @@ if {[catch {
         if {![regexp -line {^\*C_UNIT\s+1\.12\s+PF} $header]} {
             error "$spef is not scaled to the slow corner (C_UNIT 1.12 PF)"
         }
+        sta::redirect_string_begin
         read_spef $spef
+        set spef_messages [sta::redirect_string_end]
+        set warnings [regexp -all -line {^(\[WARNING|Warning)} $spef_messages]
+        if {$warnings > 0} {
+            error "$spef does not match the database, $warnings warnings"
+        }
         set parasitics "extracted, $spef"
     } else {
-        source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+        set routed 0
         set guided 0
         foreach net [$block getNets] {
+            if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                set routed 1
+            }
             if {[llength [$net getGuides]] > 0} {
                 set guided 1
-                break
             }
         }
-        estimate_parasitics [expr {$guided ? "-global_routing" : "-placement"}]
-        set parasitics [expr {$guided ? "estimated from global routes" : "estimated from placement"}]
+        if {$routed} {
+            # Extracted here as the flow extracts, its capacitance scaled to the slow corner
+            set nominal [file join [file dirname $::env(TARGETS_REPORT)] targets_nominal.spef]
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+            write_spef $nominal
+            set spef [file join [file dirname $::env(TARGETS_REPORT)] targets_slow.spef]
+            exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/" $nominal > $spef
+            read_spef $spef
+            set parasitics "extracted here, $spef"
+        } else {
+            source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+            estimate_parasitics [expr {$guided ? "-global_routing" : "-placement"}]
+            set parasitics [expr {$guided ? "estimated from global routes" : "estimated from placement"}]
+        }
     }
     set latencies {}
     foreach pin [all_registers -clock link_clk -clock_pins] {

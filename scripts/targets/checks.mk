@@ -33,7 +33,9 @@ check-flat-timing:
 	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat scripts/flat_timing/run_flat.sh
 
 check-flat-timing-fault:
-	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat_faults scripts/flat_timing/faults.sh
+	@$(FLAT_ENV) FLAT_OUT=$(CHECKS_BUILD)/flat_faults FLAT_FAULT_NETLIST=$(FLAT_ENGINE_NETLIST) \
+	    FLAT_FAULT_VIEW=$(ENGINE_VIEWS)/viterbi_engine_slow.lib FLAT_FAULT_NOMINAL=$(subst _CORNER,,$(FLAT_ENGINE_SPEF)) \
+	    scripts/flat_timing/faults.sh
 
 # Flat timing of a placed chip, before its routed netlist exists
 # The chip's wires are estimated from the placement, so its figures are
@@ -51,10 +53,12 @@ flat-timing-placed:
 
 # Target checks
 # The insertion delay of link_clk needs the built tree, and the IR-drop
-# shares the sign-off reports of both levels on these very databases.
+# shares the sign-off reports of both levels on these very databases. A routed
+# database is extracted in the check itself unless TARGETS_SPEF names the
+# slow corner's SPEF.
 TARGETS_DATABASE ?= $(BUILD_DIR)/erdenet_chip/final.odb
 TARGETS_ENGINE_DATABASE ?= $(BUILD_DIR)/viterbi_engine/final.odb
-TARGETS_SPEF ?= $(if $(filter %/final.odb,$(TARGETS_DATABASE)),$(BUILD_DIR)/erdenet_chip/parasitics/final_func_slow.spef)
+TARGETS_SPEF ?=
 
 TARGETS_ENV = TARGETS_DATABASE=$(TARGETS_DATABASE) \
     TARGETS_ENGINE_DATABASE=$(TARGETS_ENGINE_DATABASE) \

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Planted faults for the target checks, each of which must turn its item to MISS (faults.sh)
-# Takes the same TARGETS_* settings as check_targets.tcl. Each fault's item
-# must read MISS with the expected text, and differ from the clean run.
 
 set -euo pipefail
 
@@ -26,6 +24,8 @@ if [[ ! -s $out/clean.txt ]]; then
 fi
 
 # One fault: name, item, expected text, then settings for its run
+# The item must read MISS with the expected text and differ from the clean
+# run, since some items miss there already.
 run_fault() {
     local fault=$1 item=$2 expected=$3
     shift 3
@@ -81,7 +81,8 @@ done
 run_fault chain_cut "scan chains" "branches or breaks" TARGETS_DATABASE="$planted/chain_cut.odb" || failed=1
 run_fault latch_removed "scan chains" "has no lockup latch at" TARGETS_DATABASE="$planted/latch_removed.odb" || failed=1
 run_fault non_square "square core" "um apart" TARGETS_DATABASE="$planted/non_square.odb" || failed=1
-run_fault slow_link_tree "link_clk insertion" "ns at" TARGETS_DATABASE="$planted/slow_link_tree.odb" || failed=1
+# The planted cells are in no given extraction, so that run extracts its own.
+run_fault slow_link_tree "link_clk insertion" "ns at" TARGETS_DATABASE="$planted/slow_link_tree.odb" TARGETS_SPEF= || failed=1
 ir_reports
 run_fault ir_over_limit "IR drop erdenet_chip" "VDD 1.200%" TARGETS_SIGNOFF="$planted/signoff" || failed=1
 exit $failed
