@@ -157,15 +157,25 @@ erdenet_chip-12_eco: erdenet_chip-11_fill
 .PHONY: erdenet_chip-13_eco_pins
 erdenet_chip-13_eco_pins: erdenet_chip-12_eco
 	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 13_eco_pins 12_eco $(erdenet_chip_BUILD)/13_eco_pins.odb \
-	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco_pins.tcl flow/erdenet_chip/eco_procs.tcl flow/common/parasitics.tcl $(erdenet_chip_FINISHING) \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco_pins.tcl flow/erdenet_chip/eco_procs.tcl flow/erdenet_chip/eco_limit_procs.tcl flow/common/parasitics.tcl $(erdenet_chip_FINISHING) \
 	    flow/erdenet_chip/report_routed.sh flow/erdenet_chip/timing_routed.tcl \
 	    -- bash -c 'openroad -exit -no_init -threads 8 flow/erdenet_chip/eco_pins.tcl && flow/erdenet_chip/report_routed.sh 13_eco_pins 13_eco_pins'
 
+.PHONY: erdenet_chip-14_eco_limits
+# Third ECO stage
+# SRAM pins and clock sinks near their limits and the last hold endpoints,
+# with only the added cells' nets routed again.
+erdenet_chip-14_eco_limits: erdenet_chip-13_eco_pins
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 14_eco_limits 13_eco_pins $(erdenet_chip_BUILD)/14_eco_limits.odb \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco_limits.tcl flow/erdenet_chip/eco_procs.tcl flow/erdenet_chip/eco_limit_procs.tcl flow/common/parasitics.tcl $(erdenet_chip_FINISHING) \
+	    flow/erdenet_chip/report_routed.sh flow/erdenet_chip/timing_routed.tcl \
+	    -- bash -c 'openroad -exit -no_init -threads 8 flow/erdenet_chip/eco_limits.tcl && flow/erdenet_chip/report_routed.sh 14_eco_limits 14_eco_limits'
+
 .PHONY: erdenet_chip-final
-erdenet_chip-final: erdenet_chip-13_eco_pins
-	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip final 13_eco_pins $(erdenet_chip_BUILD)/final.odb \
+erdenet_chip-final: erdenet_chip-14_eco_limits
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip final 14_eco_limits $(erdenet_chip_BUILD)/final.odb \
 	    $(erdenet_chip_INPUTS) flow/erdenet_chip/final.tcl flow/erdenet_chip/report_routed.sh flow/erdenet_chip/timing_routed.tcl \
-	    -- bash -c '$(OPENROAD) flow/erdenet_chip/final.tcl && flow/erdenet_chip/report_routed.sh final 13_eco_pins'
+	    -- bash -c '$(OPENROAD) flow/erdenet_chip/final.tcl && flow/erdenet_chip/report_routed.sh final 14_eco_limits'
 
 .PHONY: erdenet_chip-cts erdenet_chip-route
 erdenet_chip-cts: erdenet_chip-8_cts

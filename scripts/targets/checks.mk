@@ -9,10 +9,10 @@ CHIP_MODES = func shift capture mbist jtag
 # The chip's netlist is linked with the engine's, so every engine instance is
 # timed from its own cells and its own SPEF, and no Liberty view of the engine
 # is loaded. Each mode's extraction is the same, so the func SPEF serves every
-# mode. The chip's final wires are its second ECO stage's, which that stage
+# mode. The chip's final wires are its third ECO stage's, which that stage
 # extracts. CORNER in a SPEF name stands for slow or fast.
 FLAT_CHIP_NETLIST ?= $(BUILD_DIR)/erdenet_chip/final.v
-FLAT_CHIP_SPEF ?= $(BUILD_DIR)/erdenet_chip/parasitics/13_eco_pins_CORNER.spef
+FLAT_CHIP_SPEF ?= $(BUILD_DIR)/erdenet_chip/parasitics/14_eco_limits_CORNER.spef
 FLAT_ENGINE_NETLIST ?= $(BUILD_DIR)/viterbi_engine/final.v
 FLAT_ENGINE_SPEF ?= $(BUILD_DIR)/viterbi_engine/parasitics/final_func_CORNER.spef
 FLAT_CLOCKS ?= propagated
@@ -56,10 +56,10 @@ flat-timing-placed:
 # The insertion delay of link_clk needs the built tree, and the IR-drop
 # shares the sign-off reports of both levels on these very databases. A routed
 # database is extracted in the check itself unless TARGETS_SPEF names the
-# slow corner's SPEF, which for the chip is its second ECO stage's.
+# slow corner's SPEF, which for the chip is its third ECO stage's.
 TARGETS_DATABASE ?= $(BUILD_DIR)/erdenet_chip/final.odb
 TARGETS_ENGINE_DATABASE ?= $(BUILD_DIR)/viterbi_engine/final.odb
-TARGETS_SPEF ?= $(BUILD_DIR)/erdenet_chip/parasitics/13_eco_pins_slow.spef
+TARGETS_SPEF ?= $(BUILD_DIR)/erdenet_chip/parasitics/14_eco_limits_slow.spef
 
 TARGETS_ENV = TARGETS_DATABASE=$(TARGETS_DATABASE) \
     TARGETS_ENGINE_DATABASE=$(TARGETS_ENGINE_DATABASE) \
