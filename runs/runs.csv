@@ -42,3 +42,4 @@ erdenet_chip,12_eco,1b1fafa four rounds: the fourth repairs on the routed wires,
 erdenet_chip,signoff,1b1fafa final.odb and GDS with 39cbd80 fill; groups run one by one,0.094,0.000,-0.225,,5,512080,70.0,hold -0.225 slow -0.151 typ -0.108 fast at 2 or 3 endpoints; 44 slew and 57 capacitance misses all at SRAM pins; 70 clock sinks over 150 ps; 15 antenna nets; 4 Metal5 shorts; LVS 25 of 26; DRC clean; IR 0.82% at 151.4 mW
 erdenet_chip,13_eco_pins,d029d91 second ECO stage on the first one's database,0.090,0.000,-0.058,,0,,,47 min on 8 threads; 4 marker nets planned again by a full global route and routed first; 57 SRAM outputs and 46 SRAM inputs buffered; 35 far clock-sink buffers; 10 hold delay cells; 254 nets routed again; antenna rounds of 22 then 2 then 1 diodes; no router marker; stage's own extraction, hold slow -0.004
 erdenet_chip,signoff,make signoff at 63ae13e on the d029d91 build; whole run,0.090,0.000,-0.058,,0,515217,70.05,SIGNOFF FAIL on the record item alone (no chip row yet; recorded afterwards with --only ... --record); 26 checks passed; open: routing top_layer tool row; hold -0.004 slow +0.002 typ -0.058 fast; 6 slew and 2 capacitance misses at SRAM pins; 7 clock sinks over 150 ps; LVS 26 of 26; DRC 0; antenna clean; IR 0.82% at 151.5 mW; engine SIGNOFF PASS 29 passed in the same run
+erdenet_chip,14_eco_limits,d2020d7 third ECO stage on the second one's database,0.090,0.000,0.014,,0,,,10 min on 8 threads; 8 SRAM outputs and 9 inputs buffered; 6 clock-sink buffers; 10 hold delay cells; 57 nets routed again; no antenna break; stage's own extraction, hold slow +0.091; sign-off slack, electrical and clocks pass (run with --record, decks not yet ended)

@@ -38,7 +38,7 @@ runs/erdenet_chip-signoff.rst.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.906 ns at slow in func, capture and mbist, +13.632 ns in shift, TNS 0; chip: setup +0.090 ns at slow in func, capture, mbist and jtag, +1.882 ns in shift, +3.441 ns at typical | sign-off slack |
-| hold | no negative slack at any corner | engine +0.052 ns at fast; chip -0.004 ns at slow at one cell store data input, +0.002 ns at typical, -0.058 ns at fast at two endpoints (TNS -0.068 ns), the worst a scan path into a cell store read register | sign-off slack |
+| hold | no negative slack at any corner | engine +0.052 ns at fast; chip after its third ECO stage +0.091 ns at slow and +0.014 ns at fast in every mode (its sign-off run with `--record`, runs/erdenet_chip-eco-limits.rst); before it, -0.058 ns at fast at two endpoints | sign-off slack |
 | frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,156 (two engines) | chip bench, `+test=workload` |
 | memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's final netlist | chip bench `+test=bist`, `make check-bist-cycles` |
 | utilization | square core, 53% | engine 66.4%; chip 59.0% by the plan's count and 70.05% by sign-off's (die 3,280 um, core 2,559.84 x 2,555.28 um, 4.56 um from square) | `make check-targets`, sign-off placement |
@@ -76,17 +76,19 @@ logic, simulation, placement, grid, macro, power and IR-drop checks pass.
 The chip's layout has no short, no router marker and no antenna break, and
 LVS passes all 26 items.
 
-Open: the chip's timing closure, by small margins. After its second ECO
-stage, hold misses by 0.004 ns at one endpoint at the slow corner and by
-0.058 ns at two at the fast one, 6 SRAM inputs exceed their own slew limit
-by at most 2.7 ps and 2 SRAM outputs their 64 fF load limit, and 7 clock
-sinks, link_clk's among them, exceed 150 ps of slew at typical. The
-routing check's count of the bond pads' ports as nets above Metal5 stands
-as the command's item, with the target check of signal wiring in its
-place. Also open: the look-ahead check at rate 8/9 (457 bit errors against
-414 for full trace-back, over its margin of 440, in signoff/pending), the
-cell count (about 48,700 against 31,000), utilization (59.0% by the plan's
-count against 53%) and the square core (4.56 um off).
+Open: after the chip's third ECO stage (runs/erdenet_chip-eco-limits.rst),
+sign-off's slack, electrical and clock checks pass on the chip, with
+hold at +0.091 ns at slow and +0.014 ns at fast, and setup at +0.090 ns
+at slow. That
+stage's sign-off run had not finished DRC, LVS and the record item when
+this was written, and `make checks` has not yet been run on its netlist.
+The routing check's count of the bond pads' ports as nets above Metal5
+stands as the command's item, with the target check of signal wiring in
+its place. Also open: the look-ahead check at rate 8/9 (457 bit errors
+against 414 for full trace-back, over its margin of 440, in
+signoff/pending), the cell count (about 48,700 against 31,000),
+utilization (59.0% by the plan's count against 53%) and the square core
+(4.56 um off).
 
 ## RTL freeze
 
