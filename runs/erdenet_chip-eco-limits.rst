@@ -107,7 +107,9 @@ What failed or went unchecked
   this run had not ended when this record was written, so the third
   stage's layout is not yet confirmed by the decks. The stage added 33
   cells and rerouted 57 nets, and its own antenna check found no break.
-* ``make checks`` (flat timing, scan, BIST cycles, targets) has not been
-  run on this stage's netlist. The check-flat-timing row stays in the
-  pending list until it is.
+* ``make check-flat-timing`` on both levels' final netlists and this
+  stage's SPEF passed all 10 sessions (setup +0.090 ns at slow, hold
+  +0.017 ns at fast), and its pending row is removed. The other project
+  checks (scan, BIST cycles, targets, four-state) were not run on this
+  stage's netlist.
 * The 0.014 ns of hold at the fast corner is thin.

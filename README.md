@@ -81,7 +81,8 @@ sign-off's slack, electrical and clock checks pass on the chip, with
 hold at +0.091 ns at slow and +0.014 ns at fast, and setup at +0.090 ns
 at slow. That
 stage's sign-off run had not finished DRC, LVS and the record item when
-this was written, and `make checks` has not yet been run on its netlist.
+this was written, and of `make checks` only flat timing has been run on its netlist, which
+passes (hold +0.017 ns at fast).
 The routing check's count of the bond pads' ports as nets above Metal5
 stands as the command's item, with the target check of signal wiring in
 its place. Also open: the look-ahead check at rate 8/9 (457 bit errors
