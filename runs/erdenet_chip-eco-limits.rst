@@ -103,13 +103,16 @@ What failed or went unchecked
 
 * The routing check's top_layer item stays open as a tool row. It was
   tried again with signoff 1.6d and still counts the 43 bond-pad ports.
-* DRC, LVS, IR drop, the gate-level simulations and the record item of
-  this run had not ended when this record was written, so the third
-  stage's layout is not yet confirmed by the decks. The stage added 33
-  cells and rerouted 57 nets, and its own antenna check found no break.
+* Later groups of the same run: gatesim (24 of 24), ir (2 of 2), rtl,
+  mutants and lvs (26 of 26) passed. DRC and the record item had not
+  ended when this record was written.
 * ``make check-flat-timing`` on both levels' final netlists and this
   stage's SPEF passed all 10 sessions (setup +0.090 ns at slow, hold
-  +0.017 ns at fast), and its pending row is removed. The other project
-  checks (scan, BIST cycles, targets, four-state) were not run on this
-  stage's netlist.
+  +0.017 ns at fast), and its pending row is removed. ``make checks``
+  then passed both scan checks (chip chains of 1,220 to 1,221 flops), both
+  four-state checks and the BIST cycle check (10,336 cycles). The target
+  check missed utilization (59.0%) and the square core (4.56 um) as
+  before, and could not form the chip's IR-drop share, since the chip's
+  sign-off report.json is written only when the running sign-off run
+  ends; that part was not rerun.
 * The 0.014 ns of hold at the fast corner is thin.

@@ -80,9 +80,11 @@ Open: after the chip's third ECO stage (runs/erdenet_chip-eco-limits.rst),
 sign-off's slack, electrical and clock checks pass on the chip, with
 hold at +0.091 ns at slow and +0.014 ns at fast, and setup at +0.090 ns
 at slow. That
-stage's sign-off run had not finished DRC, LVS and the record item when
-this was written, and of `make checks` only flat timing has been run on its netlist, which
-passes (hold +0.017 ns at fast).
+stage's sign-off run had passed LVS (26 of 26) but not finished DRC and
+the record item when this was written. On its netlist `make checks`
+passes flat timing (hold +0.017 ns at fast), both scan checks, both
+four-state checks and BIST cycles, and the target check misses
+utilization and the square core as before.
 The routing check's count of the bond pads' ports as nets above Metal5
 stands as the command's item, with the target check of signal wiring in
 its place. Also open: the look-ahead check at rate 8/9 (457 bit errors
