@@ -103,9 +103,17 @@ What failed or went unchecked
 
 * The routing check's top_layer item stays open as a tool row. It was
   tried again with signoff 1.6d and still counts the 43 bond-pad ports.
-* Later groups of the same run: gatesim (24 of 24), ir (2 of 2), rtl,
-  mutants and lvs (26 of 26) passed. DRC and the record item had not
-  ended when this record was written.
+* Later groups of the same run passed: gatesim (24 of 24), ir, rtl,
+  mutants, lvs (26 of 26) and drc (3 of 3, after 73 minutes). The run
+  wrote the chip's row of ``runs/signoff.csv`` and ended::
+
+      SIGNOFF FAIL erdenet_chip (not signed off): 26 passed; failed: slack, clocks, electrical;
+          open: routing; not applicable: frozen, rebuilt, faults, record
+
+  slack, clocks and electrical failed only on their stale pending rows,
+  removed during the run. No run has yet followed without them, so the
+  chip is not signed off; the next whole run should end SIGNOFF OPEN on
+  the routing tool row alone.
 * ``make check-flat-timing`` on both levels' final netlists and this
   stage's SPEF passed all 10 sessions (setup +0.090 ns at slow, hold
   +0.017 ns at fast), and its pending row is removed. ``make checks``

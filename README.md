@@ -80,8 +80,9 @@ Open: after the chip's third ECO stage (runs/erdenet_chip-eco-limits.rst),
 sign-off's slack, electrical and clock checks pass on the chip, with
 hold at +0.091 ns at slow and +0.014 ns at fast, and setup at +0.090 ns
 at slow. That
-stage's sign-off run had passed LVS (26 of 26) but not finished DRC and
-the record item when this was written. On its netlist `make checks`
+stage's sign-off run passed DRC (3 of 3) and LVS (26 of 26) and ended
+SIGNOFF FAIL only on the three pending rows that it found stale, which
+are removed; it has not been run again since. On its netlist `make checks`
 passes flat timing (hold +0.017 ns at fast), both scan checks, both
 four-state checks and BIST cycles, and the target check misses
 utilization and the square core as before.
