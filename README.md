@@ -27,40 +27,40 @@ picture.tcl.
 
 ## Targets and measured figures
 
-Both levels' figures come from one `make signoff` run at commit 63ae13e
-on the build of commit d029d91: the engine's sign-off run on its routed,
-filled GDS ended SIGNOFF PASS, and the chip's run judged the database and
-GDS after its second ECO stage, as described in
-runs/erdenet_chip-eco-pins.rst. Chip figures from the first ECO stage are
-in runs/erdenet_chip-second-pass.rst, and from the first pass in
+The engine's figures come from one `make signoff` run at commit 63ae13e,
+which ended SIGNOFF PASS on its routed, filled GDS. The chip's come from
+a whole `signoff run` with `--record` on the build of commit d2020d7,
+after its third ECO stage, and from `make checks` on the same build, as
+described in runs/erdenet_chip-eco-limits.rst. Chip figures from the
+second ECO stage are in runs/erdenet_chip-eco-pins.rst, from the first in
+runs/erdenet_chip-second-pass.rst, and from the first pass in
 runs/erdenet_chip-signoff.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.906 ns at slow in func, capture and mbist, +13.632 ns in shift, TNS 0; chip: setup +0.090 ns at slow in func, capture, mbist and jtag, +1.882 ns in shift, +3.441 ns at typical | sign-off slack |
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.906 ns at slow in func, capture and mbist, +13.632 ns in shift, TNS 0; chip: setup +0.090 ns at slow in func, capture, mbist and jtag, +1.879 ns in shift, +3.441 ns at typical, TNS 0 | sign-off slack |
 | hold | no negative slack at any corner | engine +0.052 ns at fast; chip after its third ECO stage +0.091 ns at slow and +0.014 ns at fast in every mode (its sign-off run with `--record`, runs/erdenet_chip-eco-limits.rst); before it, -0.058 ns at fast at two endpoints | sign-off slack |
 | frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,156 (two engines) | chip bench, `+test=workload` |
 | memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's final netlist | chip bench `+test=bist`, `make check-bist-cycles` |
 | utilization | square core, 53% | engine 66.4%; chip 59.0% by the plan's count and 70.05% by sign-off's (die 3,280 um, core 2,559.84 x 2,555.28 um, 4.56 um from square) | `make check-targets`, sign-off placement |
 | cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 17,708, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
 | scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 375 to 376 flops; chip 8 chains of 1,220 to 1,221 flops, 2 lockup latches each; flush and DR-8 reset patterns pass on both final netlists | `make check-scan-*`, `make check-targets` |
-| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.558 to 2.574 ns at slow (`make check-targets` in the `make signoff` run); `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
+| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.558 to 2.612 ns at slow (`make check-targets` on the d2020d7 build); `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
 | IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.040% at 51.8 mW; chip 0.82% at 151.5 mW; both together 1.066% (VDD) at 1.25 times the power | sign-off `ir`, `make check-targets` |
-| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 29 passed (DRC 0, LVS pass); chip SIGNOFF FAIL on the record item alone (no chip row in runs/signoff.csv yet), with DRC 0 and LVS 26 of 26, 26 checks passed, and routing (the top_layer tool row), slack, electrical and clocks open | `make signoff`, signoff/pending |
+| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 29 passed (DRC 0, LVS pass); chip DRC 3 of 3 and LVS 26 of 26, every group passed but routing (the top_layer tool row), verdict SIGNOFF FAIL only on three pending rows that it found stale, since removed | `signoff run --record`, signoff/pending |
 
 ## Project checks
 
-`make checks` ran within `make signoff` on both levels' final databases
-and netlists after the chip's second ECO stage. Both scan checks, both
-four-state checks (RTL and netlist) and the BIST cycle check (10,336
-cycles) pass. Flat timing of both levels' final netlists fails on the same
-hold misses as sign-off, -0.058 ns at the fast corner at two endpoints,
-with setup met. The target check misses utilization (59.0%) and the
-square core (4.56 um), and passes the die, pads, chains, signal layers,
-IR-drop shares and link_clk insertion (2.574 ns at most). These misses are
-listed in signoff/pending. `make check-faults`, run next within the same
-`make signoff`, caught all 7 planted faults, one for each check. The run
-ended `signoff: failed: erdenet_chip-signoff checks`.
+`make checks` ran on both levels' final databases and netlists after the
+chip's third ECO stage (build of commit d2020d7). Flat timing passes in
+every mode (setup +0.090 ns at slow, hold +0.017 ns at fast), and so do
+both scan checks, both four-state checks (RTL and netlist) and the BIST
+cycle check (10,336 cycles). The target check misses utilization (59.0%)
+and the square core (4.56 um), and passes the die, pads, chains, signal
+layers, IR-drop shares and link_clk insertion (2.612 ns at most). These
+misses are listed in signoff/pending. `make check-faults` was last run
+within the `make signoff` run at 63ae13e, where it caught all 7 planted
+faults, one for each check.
 
 ## Closed and open
 
