@@ -16,6 +16,8 @@ THREADS := 4
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAGE := flow/common/stage.sh
 SIGNOFF := signoff
+# Sign-off jobs change no result, unlike flow threads.
+SIGNOFF_JOBS := 8
 COMMON_TCL := flow/common/setup.tcl
 
 # $(call tcl_stage,LEVEL,STAGE,UPSTREAM,SCRIPT,LEVEL_FILES)
@@ -97,16 +99,38 @@ check-faults:
 
 # Sign-off
 # Both levels from their sources to GDS, the sign-off command on each, then
-# the project's checks. A step that fails does not stop the later ones, and
-# the target fails at the end with the list of what failed. The chip's run
-# finds the engine's whole run in build/signoff/viterbi_engine.
+# the project's checks. The steps form a graph, so that the engine's sign-off
+# runs beside the chip's flow and the netlist checks beside the chip's
+# sign-off. A step that fails does not stop the others (make -k), and the
+# target fails at the end. The chip's run finds the engine's whole run in
+# build/signoff/viterbi_engine.
+NETLIST_CHECKS := $(filter-out check-targets,$(CHECKS))
+
+.PHONY: signoff signoff-steps signoff-viterbi_engine signoff-erdenet_chip signoff-netlist-checks signoff-target-checks
 signoff:
+	@if $(MAKE) --no-print-directory -k -j 4 signoff-steps; then \
+	    echo "signoff: both levels signed off and every project check passed"; \
+	else \
+	    echo "signoff: failed, see the steps above"; exit 1; \
+	fi
+
+signoff-steps: signoff-viterbi_engine signoff-erdenet_chip signoff-netlist-checks signoff-target-checks
+
+signoff-viterbi_engine: viterbi_engine-handoff
+	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/viterbi_engine
+
+signoff-erdenet_chip: erdenet_chip-gds signoff-viterbi_engine
+	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/erdenet_chip
+
+# Netlist checks and their faults, one at a time
+signoff-netlist-checks: erdenet_chip-gds
 	@failed=""; \
-	$(MAKE) --no-print-directory viterbi_engine-handoff || failed="$$failed viterbi_engine-flow"; \
-	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/viterbi_engine || failed="$$failed viterbi_engine-signoff"; \
-	$(MAKE) --no-print-directory erdenet_chip-gds || failed="$$failed erdenet_chip-flow"; \
-	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/erdenet_chip || failed="$$failed erdenet_chip-signoff"; \
-	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory check-faults || failed="$$failed check-faults"; \
-	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels signed off and every project check passed"
+	for check in $(NETLIST_CHECKS) $(addsuffix -fault,$(NETLIST_CHECKS)); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "signoff-netlist-checks: failed:$$failed"; exit 1; fi
+
+# The IR-drop shares read both levels' sign-off reports
+signoff-target-checks: signoff-erdenet_chip
+	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory check-targets-fault

@@ -202,4 +202,4 @@ erdenet_chip-gds: erdenet_chip-stream
 
 .PHONY: erdenet_chip-signoff
 erdenet_chip-signoff: erdenet_chip-gds viterbi_engine-signoff
-	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/erdenet_chip
+	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/erdenet_chip

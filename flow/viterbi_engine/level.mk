@@ -85,7 +85,7 @@ viterbi_engine-views-final: viterbi_engine-final
 viterbi_engine-handoff: viterbi_engine-gds viterbi_engine-views-final
 
 viterbi_engine-signoff: viterbi_engine-handoff
-	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/viterbi_engine
+	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/viterbi_engine
 
 .PHONY: viterbi_engine-floorplan viterbi_engine-place viterbi_engine-groute viterbi_engine-route
 viterbi_engine-floorplan: viterbi_engine-3_pdn

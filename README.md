@@ -145,7 +145,7 @@ Other targets:
 | `make viterbi_engine-signoff` | the engine's whole sign-off run |
 | `make erdenet_chip-gds` | the chip through the tree, routing, fill and its GDS with seal ring and fill |
 | `make checks`, `make check-faults` | the project's own checks, and their planted faults that must fail |
-| `make signoff` | both levels from the sources to GDS, the sign-off command on each, then the project's checks |
+| `make signoff` | both levels from the sources to GDS, the sign-off command on each, then the project's checks, with independent steps side by side |
 | `make model` | the model's self-tests and the look-ahead check |
 
 `make signoff` ran through once, at commit 63ae13e, on a build folder
