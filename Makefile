@@ -117,10 +117,16 @@ signoff:
 signoff-steps: signoff-viterbi_engine signoff-erdenet_chip signoff-netlist-checks signoff-target-checks
 
 signoff-viterbi_engine: viterbi_engine-handoff
-	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/viterbi_engine
+	@rm -f $(BUILD_DIR)/signoff/viterbi_engine.failed
+	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/viterbi_engine || \
+	    touch $(BUILD_DIR)/signoff/viterbi_engine.failed
 
+# A verdict other than a pass is marked, so that the target checks, which
+# read the chip's report, still run.
 signoff-erdenet_chip: erdenet_chip-gds signoff-viterbi_engine
-	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/erdenet_chip
+	@rm -f $(BUILD_DIR)/signoff/erdenet_chip.failed
+	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/erdenet_chip || \
+	    touch $(BUILD_DIR)/signoff/erdenet_chip.failed
 
 # Netlist checks and their faults, one at a time
 signoff-netlist-checks: erdenet_chip-gds
@@ -132,5 +138,11 @@ signoff-netlist-checks: erdenet_chip-gds
 
 # The IR-drop shares read both levels' sign-off reports
 signoff-target-checks: signoff-erdenet_chip
-	$(MAKE) --no-print-directory check-targets
-	$(MAKE) --no-print-directory check-targets-fault
+	@failed=""; \
+	for check in check-targets check-targets-fault; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for level in $(LEVELS); do \
+	    if [[ -e $(BUILD_DIR)/signoff/$$level.failed ]]; then failed="$$failed $$level-signoff"; fi; \
+	done; \
+	if [[ -n $$failed ]]; then echo "signoff-target-checks: failed:$$failed"; exit 1; fi

@@ -124,3 +124,37 @@ What failed or went unchecked
   sign-off report.json is written only when the running sign-off run
   ends; that part was not rerun.
 * The 0.014 ns of hold at the fast corner is thin.
+
+Whole run from an empty build folder
+------------------------------------
+
+``make signoff`` was then run at commit fd97bb3 on a build folder that
+started empty, so both levels were rebuilt from their sources. Every chip
+stage reproduced the figures above (12_eco setup +0.094 ns and hold
+-0.108 ns, 13_eco_pins 57 SRAM outputs and 46 inputs buffered, flat timing
+setup +0.090 ns and hold +0.017 ns), and the record item found every one of
+the 17 figures of the chip's row in ``runs/signoff.csv`` unchanged. The
+engine ended SIGNOFF PASS, and the chip::
+
+    PASS  drc          3 of 3 items passed, 2228 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN erdenet_chip (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, faults
+
+The routing check's top_layer item is the only open one, as the tool row
+in ``signoff/pending`` says. The netlist checks and their planted faults
+all passed. The target check missed utilization (59.0%) and the square
+core (4.56 um) and passed the rest, IR-drop shares included (1.066% on
+VDD). Its planted faults were caught when run by hand afterwards, since
+the target then stopped at the first failing command.
+
+=========================  ==========================================
+step                       time on four flow threads
+=========================  ==========================================
+engine flow                45 minutes (detailed routing 28)
+engine sign-off            8 minutes at eight jobs
+chip flow                  95 minutes (12_eco 36, 13_eco_pins 21)
+chip sign-off              45 minutes at eight jobs, DRC the last
+=========================  ==========================================
+
+These times are much shorter than the ones given earlier in this record
+on another machine of the same kind, with the same results.

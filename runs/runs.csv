@@ -43,3 +43,4 @@ erdenet_chip,signoff,1b1fafa final.odb and GDS with 39cbd80 fill; groups run one
 erdenet_chip,13_eco_pins,d029d91 second ECO stage on the first one's database,0.090,0.000,-0.058,,0,,,47 min on 8 threads; 4 marker nets planned again by a full global route and routed first; 57 SRAM outputs and 46 SRAM inputs buffered; 35 far clock-sink buffers; 10 hold delay cells; 254 nets routed again; antenna rounds of 22 then 2 then 1 diodes; no router marker; stage's own extraction, hold slow -0.004
 erdenet_chip,signoff,make signoff at 63ae13e on the d029d91 build; whole run,0.090,0.000,-0.058,,0,515217,70.05,SIGNOFF FAIL on the record item alone (no chip row yet; recorded afterwards with --only ... --record); 26 checks passed; open: routing top_layer tool row; hold -0.004 slow +0.002 typ -0.058 fast; 6 slew and 2 capacitance misses at SRAM pins; 7 clock sinks over 150 ps; LVS 26 of 26; DRC 0; antenna clean; IR 0.82% at 151.5 mW; engine SIGNOFF PASS 29 passed in the same run
 erdenet_chip,14_eco_limits,d2020d7 third ECO stage on the second one's database,0.090,0.000,0.014,,0,,,10 min on 8 threads; 8 SRAM outputs and 9 inputs buffered; 6 clock-sink buffers; 10 hold delay cells; 57 nets routed again; no antenna break; stage's own extraction, hold slow +0.091; sign-off slack, electrical and clocks pass (run with --record, decks not yet ended)
+erdenet_chip,signoff,make signoff at fd97bb3 from an empty build folder; whole run,0.090,0.000,0.014,,0,515841,70.06,SIGNOFF OPEN 30 passed; open: routing top_layer tool row; record 17 of 17 unchanged; DRC 3 of 3 in 2228 s; LVS 26 of 26; engine SIGNOFF PASS 29 passed; targets miss utilization 59.0% and square core 4.56 um
