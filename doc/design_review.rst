@@ -172,8 +172,8 @@ misses remain elsewhere.
      - medium
      - A 2,900 um die leaves 10 um between core and pads, less than the
        16.5 um that the core ring needs.
-     - The die is sized with a 40 um gap on each side, about 3,280 um with
-       the larger core.
+     - The die is sized with a 40 um gap on each side, 3,420 um with the
+       2,700 um core that the measured cell area needs.
      - floorplan target script (core ring inside the pads)
      - open until the floorplan target script runs on the chip in CI
    * - DR-13

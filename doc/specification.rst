@@ -372,19 +372,19 @@ The standard cells are estimated from 31,000 cells of which about 6,300 are
 scan flops. At 64 um2 a scan flop and 11 um2 for any other cell, plus 20% for
 the clock tree and repair, they take
 1.2 x (6,300 x 64 + 24,700 x 11) um2 = 0.81 mm2. The SRAMs take 2.66 mm2,
-so both together take 3.47 mm2. At 53% utilization the core is
+so both together take 3.47 mm2. At 53% utilization the core would be
 3.47 / 0.53 = 6.55 mm2, a square of about 2,560 um. Utilization counts the
 standard cells of both levels and the SRAMs over the core, with fill and
 decap excluded. The synthesized design has about 48,700 cells and 9,802
-flops, far more than this estimate. Most of the added cells sit in the two
-engines, whose outline is fixed at 900 x 1100 um, and the core stays about
-2,560 um square. The placement run measured 56.1% utilization, 3.1
-points over the target, because the core cannot be narrower than its three
-columns (see the chip placement record in ``runs/``).
+flops, far more than this estimate, and the first chip built on a 2,560 um
+core measured 3.86 mm2 of cells and SRAMs, 59.0% of that core. The core is
+therefore sized from the measured area: 3.86 / 0.53 = 7.28 mm2, a square of
+2,700 um. Its height is a whole number of 3.78 um rows, 714 rows or
+2,698.92 um, so it is square to within 1.08 um.
 
 Each side of the die adds a 40 um gap for the core ring, the 180 um pad
 cell, the 70 um bond pad and about 70 um for the seal ring and its spacing,
-which makes the die about 2,560 + 2 x 360 = 3,280 um square. The longest pad
+which makes the die 2,700 + 2 x 360 = 3,420 um square. The longest pad
 row, 26 pads of 80 um on the west side (2,080 um), fits easily between the
 180 um corners, so the ring is core-limited.
 
@@ -428,12 +428,14 @@ engine" in ``runs/`` gives the steps and their global-route figures.
 
 SRAM pins lie along one long edge, so the memories are placed in pairs with
 their pins facing a shared channel that holds their read flops. The three
-column widths, 784.48 + 784.48 + 900 = 2,469 um of the 2,560 um core, leave
-about 90 um for the halos and channels between the columns, and the chip
-floorplan checks them against the real macro sizes. The two engines are
+column widths, 784.48 + 784.48 + 900 = 2,469 um of the 2,700 um core, leave
+about 230 um for the halos and channels between the columns, and the chip
+floorplan checks them against the real macro sizes. The gap between the
+SRAM columns keeps 41 um and carries wires alone. The other 190 um lie
+before the engines, where the logic at their ports can sit. The two engines are
 stacked in the middle of the east column with a 60 um channel between them,
-which takes 2 x 1,100 + 60 = 2,260 um of the 2,560 um core height. The
-channel and the 150 um left above and below the stack carry the ``out_*``
+which takes 2 x 1,100 + 60 = 2,260 um of the 2,699 um core height. The
+channel and the 219 um left above and below the stack carry the ``out_*``
 nets and the east supplies to the pads. Three engines would need
 3 x 1,100 + 2 x 60 = 3,420 um. Macros get halos, and channel mouths get soft
 blockages.
@@ -565,9 +567,9 @@ Known risks
   left to the placer.
 * The column widths leave little room for halos and channels. If the chip
   floorplan shows that it is too little, the core grows.
-* The design has about 48,700 cells against the 31,000 of the requirements.
-  The chip's placement run measures what that leaves of the 53% utilization
-  target, see ``runs/``.
+* The design has about 48,700 cells against the 31,000 of the requirements,
+  so the core is sized from the measured area of the first chip build
+  rather than from the estimate.
 * With two engines the worst-case frame period is about 143,700 cycles,
   10% under the limit, because engine 0 decodes two levels in series.
 * The 128-step look-ahead misses the model check's margin at rate 8/9, and

@@ -44,9 +44,11 @@ buffer_macro_pins [macro_pins_near_limits RM_IHPSG13_* 0.56 0.058] sg13g2_buf_8 
 buffer_far_clock_sinks 0.165 sg13g2_buf_8 eco_limit_sink {clk link_clk}
 
 # Setup, then hold at the few short endpoints
-# No hold repair over the whole design: at a margin of 0.1 ns it rerouted
-# 685 nets in a trial and lost 2 ns of setup.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Setup is repaired to a margin of 0.1 ns, since rerouting the changed nets
+# took up to 24 ps back on the 2,700 um core. No hold repair over the whole
+# design: at a margin of 0.1 ns it rerouted 685 nets in a trial and lost
+# 2 ns of setup.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 delay_hold_endpoints 0.03 1.0 sg13g2_dlygate4sd3_1 3 eco_limit_hold
 
 # Added and resized cells

@@ -2,14 +2,20 @@
 # blockages and the pad ring
 
 # Die and core
-# The core is sized for 53% utilization. Pads are 180 um deep behind 70 um bond
-# pads and the seal ring, and 40 um are left between the pads and the core for
-# the core ring. Rows snap the core's bottom edge to the 3.78 um row grid.
-set die_size 3280.0
+# The core holds the measured 3.86 mm2 of cells and SRAMs at 53% utilization.
+# Pads are 180 um deep behind 70 um bond pads and the seal ring, and 40 um
+# are left between the pads and the core for the core ring. The core's bottom
+# edge lies on the 3.78 um row grid and its height is a whole number of rows
+# within one row of its width, so that the rows fill it exactly.
+set core_side 2700.0
 set core_margin 360.0
+set die_size [expr {$core_side + 2 * $core_margin}]
+set row_pitch 3.78
+set core_bottom_edge [expr {$row_pitch * floor($core_margin / $row_pitch)}]
+set core_top_edge [expr {$core_bottom_edge + $row_pitch * round($core_side / $row_pitch) + 0.01}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_size $die_size] \
-    -core_area [list $core_margin $core_margin [expr {$die_size - $core_margin}] [expr {$die_size - $core_margin}]]
+    -core_area [list $core_margin $core_bottom_edge [expr {$core_margin + $core_side}] $core_top_edge]
 make_ihp_tracks
 
 # Scan flops
@@ -106,15 +112,17 @@ set engine_height [microns [$engine_master getHeight]]
 # around the demapper, scheduler, registers, output stream, BIST and TAP.
 # East: the engines, flush with the core's east edge. A wire across a row of
 # SRAMs runs only in the gaps beside the columns, or over free core area
-# beside them. The 90 um that the columns leave are split between the gap
-# between the SRAM columns, which the middle column's metric writes cross,
-# and the gap before the engines, which carries engine 0's port wiring along
-# its SRAM channels. Engines stack with 60 um channels between them.
+# beside them. The gap between the SRAM columns, which the middle column's
+# metric writes cross, holds wires alone and keeps the 41 um that served
+# on the first 2,560 um core. The rest of the width goes to the gap before
+# the engines, which carries engine 0's port wiring along its SRAM channels
+# and gives the logic at the engines' ports room beside them. Engines stack
+# with 60 um channels between them.
 set engine_gap 60.0
-set engine_port_gap 50.0
-set column_gap [expr {($core_right - $core_left) - 2 * $big_width - $engine_width - $engine_port_gap}]
-if {$column_gap < 20.0} {
-    error "floorplan: the columns leave [format %.2f $column_gap] um between the SRAM columns"
+set column_gap 41.0
+set engine_port_gap [expr {($core_right - $core_left) - 2 * $big_width - $engine_width - $column_gap}]
+if {$engine_port_gap < 50.0} {
+    error "floorplan: the columns leave [format %.2f $engine_port_gap] um before the engines"
 }
 set west_x $core_left
 set middle_x [expr {$core_left + $big_width + $column_gap}]
