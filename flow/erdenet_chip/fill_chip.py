@@ -1,4 +1,4 @@
-# Metal2 and Metal5 fill that the common fill leaves out of the chip, added to its filled GDS
+# Metal2, Metal3 and Metal5 fill that the common fill leaves out of the chip, added to its filled GDS
 # (klayout -zz -rd gds=IN -rd top=CELL -rd out=OUT -r fill_chip.py)
 
 import resource
@@ -111,11 +111,15 @@ square = layout.cell(f"{fill_prefix}metal2")
 bar = layout.cell(f"{fill_prefix}metal2_bar")
 if square is None or bar is None:
     fail(f"no cells {fill_prefix}metal2 and {fill_prefix}metal2_bar from the common fill")
-if layout.has_cell(f"{fill_prefix}metal2_small"):
-    fail(f"{gds} already holds a cell {fill_prefix}metal2_small")  # noqa: F821
-small = layout.create_cell(f"{fill_prefix}metal2_small")
-small.shapes(index(10, 22)).insert(pya.DBox(0.3, 0.3, 1.5, 1.5))
-new_cells = {square.cell_index(), bar.cell_index(), small.cell_index()}
+# Small squares between the core's routes, on Metal2 and Metal3
+small_layers = {2: 10, 3: 30}
+smalls = {}
+for level, number in small_layers.items():
+    if layout.has_cell(f"{fill_prefix}metal{level}_small"):
+        fail(f"{gds} already holds a cell {fill_prefix}metal{level}_small")  # noqa: F821
+    smalls[level] = layout.create_cell(f"{fill_prefix}metal{level}_small")
+    smalls[level].shapes(index(number, 22)).insert(pya.DBox(0.3, 0.3, 1.5, 1.5))
+new_cells = {square.cell_index(), bar.cell_index()} | {cell.cell_index() for cell in smalls.values()}
 placed = {cell: sum(parent.inst().size() for parent in layout.cell(cell).each_parent_inst()) for cell in new_cells}
 
 
@@ -145,16 +149,20 @@ log(f"pad ring: {squares} squares and {bars} bars, {ring_area / die_area * 100:.
 
 # Between the core's routes
 # The core's 1.0 um clearance leaves the densest routing without fill, and
-# 800 um windows over the centre stayed under the kit's 25%. Squares of
-# 1.2 um on a 1.8 um pitch (44%) go into the gaps 0.6 um from any Metal2,
-# the macros and the ring, as in the engines' own fill (the kit asks 0.42).
+# 800 um windows over the centre stayed under the kit's 25%, on Metal2 on
+# the 2,560 um core and on Metal3 (24.24%) beside the engines on the
+# 2,700 um one. Squares of 1.2 um on a 1.8 um pitch (44%) go into the gaps
+# 0.6 um from any metal of their layer, the macros and the ring, as in the
+# engines' own fill (the kit asks 0.42).
 small_clearance = 0.6
-metal = outside_macros([(10, 0), (10, 2), (10, 22)])
-blocked = outside_macros([(10, 23), (160, 0)])
-region = inside - (macros + ring).sized(units(small_clearance)) - metal.sized(units(small_clearance - 0.3)) - blocked
-smalls, _ = fill(region, small, 1.8, 1.8)
-core_area = smalls * 1.2 * 1.2
-log(f"core: {smalls} small squares, {core_area / die_area * 100:.2f}% of the die")
+core_area = {}
+for level, number in small_layers.items():
+    metal = outside_macros([(number, 0), (number, 2), (number, 22)])
+    blocked = outside_macros([(number, 23), (160, 0)])
+    region = inside - (macros + ring).sized(units(small_clearance)) - metal.sized(units(small_clearance - 0.3)) - blocked
+    count, _ = fill(region, smalls[level], 1.8, 1.8)
+    core_area[level] = count * 1.2 * 1.2
+    log(f"core: {count} small Metal{level} squares, {core_area[level] / die_area * 100:.2f}% of the die")
 
 # Metal5 over the SRAMs
 # The SRAMs draw nothing above Metal4, and over them Metal5 holds only the
@@ -200,6 +208,7 @@ options.format = "GDS2"
 options.write_context_info = False
 layout.write(out, options)  # noqa: F821
 log(f"wrote {out}")  # noqa: F821
-print(f"fill_chip: Metal2 fill added {(ring_area + core_area) / die_area * 100:.2f}% of the die, Metal5 {memory_area / die_area * 100:.2f}%")
+print(f"fill_chip: Metal2 fill added {(ring_area + core_area[2]) / die_area * 100:.2f}% of the die, "
+      f"Metal3 {core_area[3] / die_area * 100:.2f}%, Metal5 {memory_area / die_area * 100:.2f}%")
 peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
 log(f"peak memory {peak:.0f} MB")

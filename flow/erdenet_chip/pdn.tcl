@@ -30,7 +30,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# TopMetal2's straps start lower than TopMetal1's. At 13.6 um the top VDD
+# strap of the 2,699 um core ran 4.02 um from the core ring, and the kit
+# wants 5.0 um beside a wide TopMetal2 line (TM2.bR).
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 8.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -50,7 +50,7 @@ filled=$work/$top.filled.gds
 step "fill" klayout -zz -rd gds="$in" -rd seal="$seal" -rd top="$top" -rd out="$filled" -rd threads="$threads" \
     -r flow/common/fill_shapes.py
 
-# Metal2 over the pad ring and between the core's routes, Metal5 over the SRAMs
+# Metal2 over the pad ring, Metal2 and Metal3 between the core's routes, Metal5 over the SRAMs
 # The common fill keeps off the I/O fillers and corners, which hold no
 # Metal2, and the die then stays under the kit's 35% global minimum. It also
 # keeps off the SRAMs, whose Metal5 is free. The added area is printed apart

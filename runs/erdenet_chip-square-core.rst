@@ -1,0 +1,90 @@
+Chip core sized for 53% utilization
+===================================
+
+The requirements ask for a square core at 53% utilization. The chip built
+on the first floorplan, a 2,560 um core in a 3,280 um die, missed both
+targets in ``make check-targets``: 59.0% utilization by the plan's count
+(3.86 mm2 of cells and SRAMs over 6.54 mm2 of core) and a core of
+2,559.84 x 2,555.28 um, 4.56 um from square against the one 3.78 um row
+allowed. Both had stood in ``signoff/pending``.
+
+Causes
+------
+
+The core was sized from the plan's estimate of 31,000 cells, and the
+design has about 48,700. The standard cells of both levels take about
+1.2 mm2 against the 0.81 mm2 estimated, so the same core holds 6 points
+more than the target.
+
+The square core was missed by the row grid. The core area asked of
+``initialize_floorplan`` was 2,560 um on each side from (360, 360), but
+rows start on the 3.78 um grid above 360 um and end below 2,920 um, which
+left 676 rows (2,555.28 um) against 5,333 sites (2,559.84 um) across.
+
+Fix
+---
+
+The core is now sized from the measured area, 3.86 / 0.53 = 7.28 mm2, a
+2,700 um square, and the die grows to 2,700 + 2 x 360 = 3,420 um. The core's
+bottom edge is put on the row grid (359.10 um) and its height is a whole
+number of rows, 714 rows or 2,698.92 um, so that it lies 1.08 um from
+square. The columns, channels and engines are placed from the core's
+edges as before. The gap between the SRAM columns, which holds wires alone,
+keeps its 41 um, and the other 140 um of new width go to the gap before the
+engines, which is now 190 um wide. The 140 um of new height go to the
+middle column's logic, to the west column between the cell SRAM banks, and
+above and below the engine stack.
+
+On the first run of the new floorplan the third ECO stage ended at
+-0.014 ns of setup at the slow corner, in the bit interleaver of level 2
+(``u_interleaver_21.part_b`` to ``entry[7][13]``), after its
+``repair_timing`` at a margin of 0.0 had met it on the second stage's
+wires. The path had an ``sg13g2_o21ai_1`` driving 0.107 pF at 1.61 ns of
+slew. The stage now repairs setup to a margin of 0.1 ns, which resized two
+buffers and a NOR gate and left +0.063 ns after the reroute.
+
+Both floorplans were also placed and globally routed with the placed
+engine's views before the real run, as a quick check that the larger core
+placed and routed at all.
+
+The run
+-------
+
+Both chips were built from an empty build folder on the same engine build,
+each with four flow threads and eight in the ECO stages. Figures of the old
+floorplan come from ``make signoff`` at commit fd97bb3, whose chip stages
+reproduced the committed ECO figures exactly (12_eco: setup +0.094 ns,
+hold -0.108 ns). The new floorplan's come from the same targets on its own
+build.
+
+Global routing of the new floorplan found no overflow, where the old one
+needed all its rounds and kept 688::
+
+    old  Total          2255348        386520           17.14%            12 /  4 / 688
+    new  Total          2834398        368248           12.99%             0 /  0 /  0
+
+Detailed routing then took 684 s for five passes to no violation, against
+1,171 s and over twenty passes on the old floorplan, which left 10 for the
+ECO stages. The ECO stages ran::
+
+    12_eco          before setup_slow_worst -1.276 hold_fast_worst -0.134
+                    after setup_slow_worst -0.037 hold_fast_worst 0.052
+    13_eco_pins     after setup_slow_worst -0.024 hold_slow_worst 0.093 hold_fast_worst 0.052
+    14_eco_limits   after setup_slow_worst 0.063 hold_slow_worst 0.081 hold_fast_worst 0.041
+
+=====================================  ===================  ===================
+figure                                 2,560 um core        2,700 um core
+=====================================  ===================  ===================
+die (um)                               3,280                3,420
+core (um)                              2,559.84 x 2,555.28  2,700.00 x 2,698.92
+global-route overflow, 9_route_global  688                  0
+global-route wire length (um)          3,383,272            3,230,236
+setup at 9_route_global, slow (ns)     -2.223               -0.555
+detailed routing                       1,171 s, 10 left     684 s, 0 left
+detailed-route wire length (um)        2,813,279            2,682,536
+setup after 12_eco, slow (ns)          +0.094               -0.037
+setup after 14_eco_limits, slow (ns)   +0.090               +0.063
+hold after 14_eco_limits, fast (ns)    +0.014               +0.041
+=====================================  ===================  ===================
+
+Stage figures are the stages' own extraction.
