@@ -35,13 +35,25 @@ engines, which is now 190 um wide. The 140 um of new height go to the
 middle column's logic, to the west column between the cell SRAM banks, and
 above and below the engine stack.
 
-On the first run of the new floorplan the third ECO stage ended at
--0.014 ns of setup at the slow corner, in the bit interleaver of level 2
-(``u_interleaver_21.part_b`` to ``entry[7][13]``), after its
-``repair_timing`` at a margin of 0.0 had met it on the second stage's
-wires. The path had an ``sg13g2_o21ai_1`` driving 0.107 pF at 1.61 ns of
-slew. The stage now repairs setup to a margin of 0.1 ns, which resized two
-buffers and a NOR gate and left +0.063 ns after the reroute.
+Three more changes followed the first build on this core, each from a
+report of that build:
+
+* Its third ECO stage ended at -0.014 ns of setup at the slow corner, in
+  the bit interleaver of level 2 (``u_interleaver_21.part_b`` to
+  ``entry[7][13]``), after its ``repair_timing`` at a margin of 0.0 had met
+  it on the second stage's wires. The path had an ``sg13g2_o21ai_1``
+  driving 0.107 pF at 1.61 ns of slew. The stage now repairs setup to a
+  margin of 0.1 ns.
+* Sign-off DRC failed TM2.bR once: the top VDD strap of TopMetal2 ran
+  4.02 um from the core ring, against the 5.0 um that a wide TopMetal2
+  line needs. The TopMetal2 straps now start 8.0 um up instead of 13.6 um,
+  which leaves 9.6 um.
+* Sign-off DRC failed M3Fil.h once, at 24.24% of Metal3 in the 800 um
+  window at (1600, 1200), which holds the middle column's east part, the
+  gap before the engines and the engines' west edge. The chip's own fill
+  now also puts 1.2 um Metal3 squares between the core's routes, as it
+  already did on Metal2. On the first build's stream the window then held
+  27.47%.
 
 Both floorplans were also placed and globally routed with the placed
 engine's views before the real run, as a quick check that the larger core
@@ -53,9 +65,9 @@ The run
 Both chips were built from an empty build folder on the same engine build,
 each with four flow threads and eight in the ECO stages. Figures of the old
 floorplan come from ``make signoff`` at commit fd97bb3, whose chip stages
-reproduced the committed ECO figures exactly (12_eco: setup +0.094 ns,
-hold -0.108 ns). The new floorplan's come from the same targets on its own
-build.
+reproduced the committed ECO figures exactly. The new floorplan's come from
+the same make targets at commit e368084 in a build folder of its own, with
+the engine's views and sign-off run taken from the first.
 
 Global routing of the new floorplan found no overflow, where the old one
 needed all its rounds and kept 688::
@@ -63,14 +75,14 @@ needed all its rounds and kept 688::
     old  Total          2255348        386520           17.14%            12 /  4 / 688
     new  Total          2834398        368248           12.99%             0 /  0 /  0
 
-Detailed routing then took 684 s for five passes to no violation, against
+Detailed routing then took 842 s for five passes to no violation, against
 1,171 s and over twenty passes on the old floorplan, which left 10 for the
-ECO stages. The ECO stages ran::
+ECO stages. The ECO stages of the second build ran::
 
-    12_eco          before setup_slow_worst -1.276 hold_fast_worst -0.134
-                    after setup_slow_worst -0.037 hold_fast_worst 0.052
-    13_eco_pins     after setup_slow_worst -0.024 hold_slow_worst 0.093 hold_fast_worst 0.052
-    14_eco_limits   after setup_slow_worst 0.063 hold_slow_worst 0.081 hold_fast_worst 0.041
+    12_eco          before setup_slow_worst -1.281 hold_fast_worst -0.134
+                    after setup_slow_worst -0.028 hold_fast_worst 0.051
+    13_eco_pins     after setup_slow_worst -0.022 hold_slow_worst 0.083 hold_fast_worst 0.051
+    14_eco_limits   after setup_slow_worst 0.089 hold_slow_worst 0.079 hold_fast_worst 0.051
 
 =====================================  ===================  ===================
 figure                                 2,560 um core        2,700 um core
@@ -80,11 +92,11 @@ core (um)                              2,559.84 x 2,555.28  2,700.00 x 2,698.92
 global-route overflow, 9_route_global  688                  0
 global-route wire length (um)          3,383,272            3,230,236
 setup at 9_route_global, slow (ns)     -2.223               -0.555
-detailed routing                       1,171 s, 10 left     684 s, 0 left
+detailed routing                       1,171 s, 10 left     842 s, 0 left
 detailed-route wire length (um)        2,813,279            2,682,536
-setup after 12_eco, slow (ns)          +0.094               -0.037
-setup after 14_eco_limits, slow (ns)   +0.090               +0.063
-hold after 14_eco_limits, fast (ns)    +0.014               +0.041
+setup after 12_eco, slow (ns)          +0.094               -0.028
+setup after 14_eco_limits, slow (ns)   +0.090               +0.089
+hold after 14_eco_limits, fast (ns)    +0.014               +0.051
 =====================================  ===================  ===================
 
 Stage figures are the stages' own extraction.
