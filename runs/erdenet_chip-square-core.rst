@@ -100,3 +100,59 @@ hold after 14_eco_limits, fast (ns)    +0.014               +0.051
 =====================================  ===================  ===================
 
 Stage figures are the stages' own extraction.
+
+Sign-off
+--------
+
+The chip's whole sign-off run, with ``--record``, on the second build
+ended::
+
+    PASS  slack        99 of 99 items passed, 218 s
+    OPEN  routing      5 of 6 items passed, 687 s
+    PASS  ir           2 of 2 items passed, 1263 s
+    PASS  lvs          26 of 26 items passed, 1765 s
+    PASS  drc          3 of 3 items passed, 2620 s
+    SIGNOFF OPEN erdenet_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+The record item is not applicable in a run that writes the row. The
+routing item is the top_layer tool row of ``signoff/pending``, unchanged.
+
+=====================================  ===================  ===================
+sign-off figure                        2,560 um core        2,700 um core
+=====================================  ===================  ===================
+setup, slow, func (ns)                 +0.090               +0.089
+setup, slow, shift (ns)                +1.879               +1.703
+setup, typical (ns)                    +3.441               +3.383
+hold, slow / typical / fast (ns)       +0.091 / +0.070 /    +0.079 / +0.081 /
+                                       +0.014               +0.034
+IR drop, chip, at workload power       0.82% at 151.5 mW    0.72% at 155.1 mW
+wire length (um)                       2,857,395            2,699,130
+DRC / LVS                              3 of 3 / 26 of 26    3 of 3 / 26 of 26
+verdict                                SIGNOFF OPEN         SIGNOFF OPEN
+=====================================  ===================  ===================
+
+The project's checks on the second build all passed but one target: flat
+timing (setup +0.095 ns at slow, hold +0.034 ns at fast), both scan checks
+(chip chains of 1,220 to 1,221 flops), both four-state checks and the BIST
+cycle check (10,336 cycles), and ``make check-faults`` caught all 7 planted
+faults. The target check passed utilization and the square core::
+
+    PASS utilization            53.0%, 3865327 um2 of cells and SRAMs (26661 chip cells, 2 engines of 26913 cells, 14 SRAMs) over 7287084 um2 of core (requirements: 53%, to the percent)
+    PASS square core            2700.00 x 2698.92 um, 1.08 um apart (requirements: square, to one 3.78 um row)
+    MISS die                    3420.00 x 3420.00 um, core to pads west 40.0, east 40.0, south 39.1, north 42.0 um (plan: 3420 um square, 40 um for the core ring)
+
+What failed or went unchecked
+-----------------------------
+
+* The die check misses by 0.9 um. The core's bottom edge was put on the
+  row grid line below the 360 um margin, and the south pads lie 320 um
+  from the die's edge. The core ring itself needs 16.5 um, so nothing
+  breaks, but the plan's gap is not met. It is listed in
+  ``signoff/pending``.
+* The chip is not signed off while the routing tool row stands.
+* The Metal3 fill was tried on the first build's stream before the second
+  build, and the TopMetal2 offset was checked by the strap positions in
+  the second build's power grid stage. Both were then judged by the second
+  build's sign-off run. The first build's sign-off run also failed its
+  record item, since its figures differed from the old core's row, which
+  the second run rewrote.

@@ -43,3 +43,7 @@ erdenet_chip,signoff,1b1fafa final.odb and GDS with 39cbd80 fill; groups run one
 erdenet_chip,13_eco_pins,d029d91 second ECO stage on the first one's database,0.090,0.000,-0.058,,0,,,47 min on 8 threads; 4 marker nets planned again by a full global route and routed first; 57 SRAM outputs and 46 SRAM inputs buffered; 35 far clock-sink buffers; 10 hold delay cells; 254 nets routed again; antenna rounds of 22 then 2 then 1 diodes; no router marker; stage's own extraction, hold slow -0.004
 erdenet_chip,signoff,make signoff at 63ae13e on the d029d91 build; whole run,0.090,0.000,-0.058,,0,515217,70.05,SIGNOFF FAIL on the record item alone (no chip row yet; recorded afterwards with --only ... --record); 26 checks passed; open: routing top_layer tool row; hold -0.004 slow +0.002 typ -0.058 fast; 6 slew and 2 capacitance misses at SRAM pins; 7 clock sinks over 150 ps; LVS 26 of 26; DRC 0; antenna clean; IR 0.82% at 151.5 mW; engine SIGNOFF PASS 29 passed in the same run
 erdenet_chip,14_eco_limits,d2020d7 third ECO stage on the second one's database,0.090,0.000,0.014,,0,,,10 min on 8 threads; 8 SRAM outputs and 9 inputs buffered; 6 clock-sink buffers; 10 hold delay cells; 57 nets routed again; no antenna break; stage's own extraction, hold slow +0.091; sign-off slack, electrical and clocks pass (run with --record, decks not yet ended)
+erdenet_chip,9_route_global,753754c 2,700 um core,-0.555,-9.081,-5.505,0,,,,global route without overflow (688 on the 2,560 um core); wire 3230236 um; hold repaired by the later stages
+erdenet_chip,signoff,753754c 2,700 um core; first build,-0.014,-0.025,0.034,0,2,519240,,third ECO at setup margin 0.0; DRC 3 of 5 (TM2.bR at the core ring; M3Fil.h 24.24% at (1600 1200)); record 12 of 17; LVS 26 of 26
+erdenet_chip,14_eco_limits,e368084 setup repaired to a 0.1 ns margin,0.089,0.000,0.051,,0,,,19 cells added or resized; 33 nets routed again; stage extraction, hold slow +0.079
+erdenet_chip,signoff,e368084 2,700 um core; whole run with --record,0.089,0.000,0.034,,0,519260,53.0,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 0.72% at 155.1 mW; targets miss only the die gap (39.1 um south)
