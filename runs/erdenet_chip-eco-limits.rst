@@ -148,7 +148,7 @@ VDD). Its planted faults were caught when run by hand afterwards, since
 the target then stopped at the first failing command.
 
 =========================  ==========================================
-step                       time on four flow threads
+step                       time (four flow threads, eight in ECO stages)
 =========================  ==========================================
 engine flow                45 minutes (detailed routing 28)
 engine sign-off            8 minutes at eight jobs
