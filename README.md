@@ -40,7 +40,7 @@ runs/erdenet_chip-signoff.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.906 ns at slow in func, capture and mbist, +13.632 ns in shift, TNS 0; chip: setup +0.089 ns at slow in func, capture, mbist and jtag, +1.703 ns in shift, +3.383 ns at typical, TNS 0 | sign-off slack |
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.906 ns at slow in func and mbist, +0.036 ns in capture, +12.152 ns in shift, TNS 0; chip: setup +0.089 ns at slow in func, capture, mbist and jtag, +1.703 ns in shift, +3.383 ns at typical, TNS 0 | sign-off slack |
 | hold | no negative slack at any corner | engine +0.052 ns at fast; chip +0.079 ns at slow, +0.081 ns at typical and +0.034 ns at fast (func and capture; +0.051 ns in the other modes) | sign-off slack |
 | frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,156 (two engines) | chip bench, `+test=workload` |
 | memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's final netlist | chip bench `+test=bist`, `make check-bist-cycles` |
