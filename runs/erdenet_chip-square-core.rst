@@ -156,3 +156,28 @@ What failed or went unchecked
   build's sign-off run. The first build's sign-off run also failed its
   record item, since its figures differed from the old core's row, which
   the second run rewrote.
+
+Trial: the core 3.78 um higher for the die gap
+----------------------------------------------
+
+To meet the plan's 40 um gap at the south pads, a trial on branch commit
+f3c3928 put the core's bottom edge on the row line above the margin
+(362.88 um) and made the die 3,422 um square, which leaves 40.0 um west,
+42.0 um east, 42.88 um south and 40.2 um north. Placement and routing
+started again from the floorplan, and the layout came out different
+throughout. Global routing left an overflow of 3 and detailed routing
+ended clean, but the ECO stages did not close setup::
+
+    12_eco          after setup_slow_worst -0.299 hold_fast_worst 0.051
+    13_eco_pins     after setup_slow_worst -0.061 hold_slow_worst 0.073 hold_fast_worst 0.038
+    14_eco_limits   after setup_slow_worst -0.089 hold_slow_worst 0.074 hold_fast_worst 0.038
+
+The worst path is the same one as on the first build of the 2,700 um
+core: ``u_interleaver_21.part_b`` through ``_13829_``, an
+``sg13g2_o21ai_1`` (the kit's only o21ai) that drives 0.096 pF of seven
+loads at 1.45 ns of slew and takes 1.20 ns. ``repair_timing`` neither
+buffers nor splits that net, and the third ECO stage's repair made the
+path 28 ps worse after its reroute. The trial was not signed off and not
+merged, so the floorplan stays at commit e368084 with its die-gap miss.
+A buffer on the weak driver's net, chosen from the path rather than from
+the slew limit that ``buffer_slow_drivers`` reads, is the next step.
