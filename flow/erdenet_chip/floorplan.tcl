@@ -3,19 +3,21 @@
 
 # Die and core
 # The core holds the measured 3.86 mm2 of cells and SRAMs at 53% utilization.
-# Pads are 180 um deep behind 70 um bond pads and the seal ring, and 40 um
-# are left between the pads and the core for the core ring. The core's bottom
-# edge lies on the 3.78 um row grid and its height is a whole number of rows
-# within one row of its width, so that the rows fill it exactly.
+# Pads are 180 um deep behind 70 um bond pads and the seal ring, and at
+# least 40 um are left between the pads and the core for the core ring. The
+# core's bottom edge is the first row grid line (3.78 um) above the margin,
+# and its height is a whole number of rows within one row of its width, so
+# that the rows fill it exactly. The die is square, and its side is the
+# core's top edge plus the margin, rounded up to a whole micron.
 set core_side 2700.0
 set core_margin 360.0
-set die_size [expr {$core_side + 2 * $core_margin}]
 set row_pitch 3.78
-set core_bottom_edge [expr {$row_pitch * floor($core_margin / $row_pitch)}]
-set core_top_edge [expr {$core_bottom_edge + $row_pitch * round($core_side / $row_pitch) + 0.01}]
+set core_bottom_edge [expr {$row_pitch * ceil($core_margin / $row_pitch)}]
+set core_top_edge [expr {$core_bottom_edge + $row_pitch * round($core_side / $row_pitch)}]
+set die_size [expr {ceil($core_top_edge + $core_margin)}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_size $die_size] \
-    -core_area [list $core_margin $core_bottom_edge [expr {$core_margin + $core_side}] $core_top_edge]
+    -core_area [list $core_margin $core_bottom_edge [expr {$core_margin + $core_side}] [expr {$core_top_edge + 0.01}]]
 make_ihp_tracks
 
 # Scan flops
