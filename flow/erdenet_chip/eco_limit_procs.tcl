@@ -256,6 +256,44 @@ proc delay_hold_endpoints {margin setup_room delay_cell passes prefix} {
     puts $::changes "$count delay cells inserted"
 }
 
+# Buffers after slow gates on the worst paths
+# A gate of the smallest strength on a long net can take over a nanosecond
+# on a path that repair_timing leaves as it is: an sg13g2_o21ai_1, the
+# kit's only o21ai, drove seven loads over 0.096 pF in 1.2 ns. The output
+# net of each gate whose own delay on a path under the margin exceeds the
+# limit gets a buffer beside the gate.
+proc buffer_slow_gates_on_paths {margin delay_limit buffer prefix} {
+    set nets {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+        set previous_cell ""
+        set previous_arrival 0.0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set cell ""
+            catch {set cell [get_full_name [get_cells -of_objects $pin]]}
+            if {$cell ne "" && $cell eq $previous_cell && [get_property $pin direction] eq "output"
+                    && $arrival - $previous_arrival > $delay_limit} {
+                dict set nets [get_full_name [get_nets -of_objects $pin]] $cell
+            }
+            set previous_cell $cell
+            set previous_arrival $arrival
+        }
+    }
+
+    set count 0
+    dict for {name cell} $nets {
+        set box [[sta::sta_to_db_inst [get_cells $cell]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        insert_buffer -buffer_cell $buffer -net $name -location [list $x $y] \
+            -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
+        puts $::changes "slow gate $cell: net $name buffered"
+        incr count
+    }
+    puts $::changes "$count slow gates buffered above $delay_limit ns"
+}
+
 # Antenna rounds, fill, the database and its extraction
 # Every round of the stage reroutes nets, which can break the rule anew, so
 # diodes come last, one round each until none is needed.

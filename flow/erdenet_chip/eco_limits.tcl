@@ -43,6 +43,9 @@ buffer_macro_pins [macro_pins_near_limits RM_IHPSG13_* 0.56 0.058] sg13g2_buf_8 
 # a buffer, link_clk's too unless they serve the link ports.
 buffer_far_clock_sinks 0.165 sg13g2_buf_8 eco_limit_sink {clk link_clk}
 
+# Slow gates on the worst paths
+buffer_slow_gates_on_paths 0.1 0.8 sg13g2_buf_4 eco_limit_gate
+
 # Setup, then hold at the few short endpoints
 # Setup is repaired to a margin of 0.1 ns, since rerouting the changed nets
 # took up to 24 ps back on the 2,700 um core. No hold repair over the whole
