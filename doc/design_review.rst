@@ -172,10 +172,11 @@ misses remain elsewhere.
      - medium
      - A 2,900 um die leaves 10 um between core and pads, less than the
        16.5 um that the core ring needs.
-     - The die is sized with a 40 um gap on each side, 3,420 um with the
+     - The die is sized with at least 40 um on each side, 3,422 um with the
        2,700 um core that the measured cell area needs.
      - floorplan target script (core ring inside the pads)
-     - open until the floorplan target script runs on the chip in CI
+     - closed: the die check of ``make check-targets`` passes on the final
+       chip (40.0 um at the least)
    * - DR-13
      - medium
      - ``tdo`` launched on the falling edge against a 45 ns output delay

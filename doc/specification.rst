@@ -384,7 +384,10 @@ therefore sized from the measured area: 3.86 / 0.53 = 7.28 mm2, a square of
 
 Each side of the die adds a 40 um gap for the core ring, the 180 um pad
 cell, the 70 um bond pad and about 70 um for the seal ring and its spacing,
-which makes the die 2,700 + 2 x 360 = 3,420 um square. The longest pad
+which makes the die about 2,700 + 2 x 360 = 3,420 um square. The core's
+bottom edge must lie on a row line, and the first one above the 360 um
+margin is at 362.88 um, so the core's top edge is at 3,061.80 um and the
+die is 3,422 um square. That leaves 40 to 43 um on every side. The longest pad
 row, 26 pads of 80 um on the west side (2,080 um), fits easily between the
 180 um corners, so the ring is core-limited.
 

@@ -48,3 +48,6 @@ erdenet_chip,9_route_global,753754c 2,700 um core,-0.555,-9.081,-5.505,0,,,,glob
 erdenet_chip,signoff,753754c 2,700 um core; first build,-0.014,-0.025,0.034,0,2,519240,,third ECO at setup margin 0.0; DRC 3 of 5 (TM2.bR at the core ring; M3Fil.h 24.24% at (1600 1200)); record 12 of 17; LVS 26 of 26
 erdenet_chip,14_eco_limits,e368084 setup repaired to a 0.1 ns margin,0.089,0.000,0.051,,0,,,19 cells added or resized; 33 nets routed again; stage extraction, hold slow +0.079
 erdenet_chip,signoff,e368084 2,700 um core; whole run with --record,0.089,0.000,0.034,,0,519260,53.0,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 0.72% at 155.1 mW; targets miss only the die gap (39.1 um south)
+erdenet_chip,14_eco_limits,f3c3928 3,422 um die trial,-0.089,-0.089,0.011,,0,,,interleaver path through sg13g2_o21ai_1 at 1.20 ns; not signed off
+erdenet_chip,14_eco_limits,898f505 slow gate buffered on the worst path,0.236,0.000,0.011,,0,,,1 slow gate buffered; stage extraction hold slow +0.074
+erdenet_chip,signoff,898f505 3,422 um die; whole run with --record,0.236,0.000,0.011,,0,511230,52.9,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 0.75% at 154.9 mW; every target passes; 7 planted faults caught

@@ -13,7 +13,7 @@ units and the SRAMs.
 ![Chip after its ECO](runs/pictures/erdenet_chip_final.png)
 
 The chip's final database after its three ECO stages (build of commit
-e368084, drawn from the database that its sign-off run judged), 3,420 um
+898f505, drawn from the database that its sign-off run judged), 3,422 um
 square: cell SRAMs
 in the west column with bank A's pin channel level with the decision
 SRAMs', metric and decision SRAMs around the chip logic in the middle, the
@@ -30,9 +30,9 @@ picture.tcl.
 The engine's figures come from `make signoff` at commit fd97bb3 on a build
 folder that started empty, which ended SIGNOFF PASS on its routed, filled
 GDS with the same figures as at commit 63ae13e. The chip's come from a
-whole `signoff run` with `--record` on the build of commit e368084, the
-2,700 um core of runs/erdenet_chip-square-core.rst, and from the project's
-checks on the same build. The 2,560 um core of commit fd97bb3 ended SIGNOFF
+whole `signoff run` with `--record` on the build of commit 898f505, the
+2,700 um core in a 3,422 um die of runs/erdenet_chip-square-core.rst, and
+from the project's checks on the same build. The 2,560 um core of commit fd97bb3 ended SIGNOFF
 OPEN on the same routing tool row, with the figures of
 runs/erdenet_chip-eco-limits.rst. Earlier chip figures are in
 runs/erdenet_chip-eco-pins.rst, runs/erdenet_chip-second-pass.rst and
@@ -40,32 +40,29 @@ runs/erdenet_chip-signoff.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.906 ns at slow in func and mbist, +0.036 ns in capture, +12.152 ns in shift, TNS 0; chip: setup +0.089 ns at slow in func, capture, mbist and jtag, +1.703 ns in shift, +3.383 ns at typical, TNS 0 | sign-off slack |
-| hold | no negative slack at any corner | engine +0.052 ns at fast; chip +0.079 ns at slow, +0.081 ns at typical and +0.034 ns at fast (func and capture; +0.051 ns in the other modes) | sign-off slack |
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.906 ns at slow in func and mbist, +0.036 ns in capture, +12.152 ns in shift, TNS 0; chip: setup +0.236 ns at slow in func, capture, mbist and jtag, +1.495 ns in shift, +3.513 ns at typical, TNS 0 | sign-off slack |
+| hold | no negative slack at any corner | engine +0.052 ns at fast; chip +0.074 ns at slow, +0.079 ns at typical and +0.011 ns at fast (func; +0.038 ns in the other modes) | sign-off slack |
 | frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,156 (two engines) | chip bench, `+test=workload` |
 | memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's final netlist | chip bench `+test=bist`, `make check-bist-cycles` |
-| utilization | square core, 53% | engine 66.4%; chip 53.0% by the plan's count (die 3,420 um, core 2,700.00 x 2,698.92 um, 1.08 um from square); the core lies 39.1 um from the south pads against the plan's 40 | `make check-targets` |
+| utilization | square core, 53% | engine 66.4%; chip 52.9% by the plan's count (die 3,422 um, core 2,700.00 x 2,698.92 um, 1.08 um from square, 40.0 to 42.9 um from the pads) | `make check-targets` |
 | cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 17,708, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
 | scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 375 to 376 flops; chip 8 chains of 1,220 to 1,221 flops, 2 lockup latches each; flush and DR-8 reset patterns pass on both final netlists | `make check-scan-*`, `make check-targets` |
-| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.239 to 1.923 ns at slow (`make check-targets` on the e368084 build); `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
-| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.040% at 51.8 mW; chip 0.72% at 155.1 mW; both together 0.951% (VSS) at 1.25 times the power | sign-off `ir`, `make check-targets` |
+| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.320 to 1.918 ns at slow (`make check-targets` on the 898f505 build); `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
+| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.040% at 51.8 mW; chip 0.75% at 154.9 mW; both together 0.983% (VDD) at 1.25 times the power | sign-off `ir`, `make check-targets` |
 | DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 29 passed (DRC 0, LVS pass); chip SIGNOFF OPEN, 29 passed (DRC 3 of 3, LVS 26 of 26), open only on the routing check's top_layer tool row | `signoff run --record`, signoff/pending |
 
 ## Project checks
 
 The project's checks ran on both levels' final databases and netlists of
-the e368084 build. Flat timing passes in every mode (setup +0.095 ns at
-slow, hold +0.034 ns at fast), and so do both scan checks (chip chains of
+the 898f505 build. Flat timing passes in every mode (setup +0.186 ns at
+slow, hold +0.011 ns at fast), and so do both scan checks (chip chains of
 1,220 to 1,221 flops, 16 lockup latches), both four-state checks (RTL and
 netlist) and the BIST cycle check (10,336 cycles). The target check passes
-utilization (53.0%), the square core (1.08 um), pads, chains, signal
-layers, IR-drop shares (0.951% at 1.25 times the power) and link_clk
-insertion (1.923 ns at most), and misses the die: the core's bottom edge
-lies 39.1 um from the south pads, against the plan's 40 um for the core
-ring, which needs 16.5 um. This miss is listed in signoff/pending. The
-planted faults of every check were caught in the `make signoff` run at
-fd97bb3, and on the e368084 build as listed in
-runs/erdenet_chip-square-core.rst.
+every target: utilization (52.9%), the square core (1.08 um), the die
+(40.0 um at the least from core to pads), pads, chains, signal layers,
+IR-drop shares (0.983% at 1.25 times the power) and link_clk insertion
+(1.918 ns at most). `make check-faults` caught all 7 planted faults on
+this build.
 
 ## Closed and open
 
@@ -78,16 +75,16 @@ project's own netlist checks (scan shift with DR-8 patterns, four-state
 reset, BIST cycles) on both final netlists. On the chip, every sign-off
 group passes but routing: timing at every corner and in every mode, port
 budgets, electrical limits, clocks, placement, grid, macros, power, IR
-drop, antennas, DRC (3 of 3) and LVS (26 of 26). Utilization and the square
-core now meet the requirements.
+drop, antennas, DRC and LVS. Utilization, the square core and the die gap
+meet their targets.
 
 Open: the routing check's count of the bond pads' ports as nets above
 Metal5 stands as the command's item, with the target check of signal wiring
 in its place, so the chip ends SIGNOFF OPEN and is not signed off. Also
-open: the die gap of 39.1 um on the south side against the plan's 40 um,
-the look-ahead check at rate 8/9 (457 bit errors against 414 for full
+open: the look-ahead check at rate 8/9 (457 bit errors against 414 for full
 trace-back, over its margin of 440, in signoff/pending) and the cell count
-(about 48,700 against 31,000).
+(about 48,700 against 31,000). Hold at the fast corner in func mode is
+thin at +0.011 ns.
 
 ## RTL freeze
 
@@ -149,7 +146,7 @@ exactly, in about three hours: the engine's flow 45 minutes, its sign-off
 8, the chip's flow 95 and its sign-off 45, with the project's checks beside
 it. The target itself then stopped before the target check's planted
 faults, which is mended. The 2,700 um core was built by the same targets at
-commit e368084 in a build folder of its own.
+commits e368084 and 898f505 in build folders of their own.
 
 `build/` is a link made by hand to a folder outside the checkout and is never
 committed. Every stage reruns when the content of its inputs changes.
