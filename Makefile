@@ -106,7 +106,7 @@ check-faults:
 # build/signoff/viterbi_engine.
 NETLIST_CHECKS := $(filter-out check-targets,$(CHECKS))
 
-.PHONY: signoff signoff-steps signoff-viterbi_engine signoff-erdenet_chip signoff-netlist-checks signoff-target-checks
+.PHONY: signoff signoff-steps signoff-viterbi_engine signoff-erdenet_chip signoff-netlist-checks signoff-target-checks signoff-verdicts
 signoff:
 	@if $(MAKE) --no-print-directory -k -j 4 signoff-steps; then \
 	    echo "signoff: both levels signed off and every project check passed"; \
@@ -116,17 +116,13 @@ signoff:
 
 signoff-steps: signoff-viterbi_engine signoff-erdenet_chip signoff-netlist-checks signoff-target-checks
 
+# The command's exit code stays ignored here, because it exits 0 on SIGNOFF
+# OPEN and PARTIAL. signoff-verdicts reads the verdicts from the reports.
 signoff-viterbi_engine: viterbi_engine-handoff
-	@rm -f $(BUILD_DIR)/signoff/viterbi_engine.failed
-	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/viterbi_engine || \
-	    touch $(BUILD_DIR)/signoff/viterbi_engine.failed
+	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/viterbi_engine || true
 
-# A verdict other than a pass is marked, so that the target checks, which
-# read the chip's report, still run.
 signoff-erdenet_chip: erdenet_chip-gds signoff-viterbi_engine
-	@rm -f $(BUILD_DIR)/signoff/erdenet_chip.failed
-	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/erdenet_chip || \
-	    touch $(BUILD_DIR)/signoff/erdenet_chip.failed
+	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/erdenet_chip || true
 
 # Netlist checks and their faults, one at a time
 signoff-netlist-checks: erdenet_chip-gds
@@ -139,10 +135,20 @@ signoff-netlist-checks: erdenet_chip-gds
 # The IR-drop shares read both levels' sign-off reports
 signoff-target-checks: signoff-erdenet_chip
 	@failed=""; \
-	for check in check-targets check-targets-fault; do \
+	for check in check-targets check-targets-fault signoff-verdicts; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for level in $(LEVELS); do \
-	    if [[ -e $(BUILD_DIR)/signoff/$$level.failed ]]; then failed="$$failed $$level-signoff"; fi; \
-	done; \
 	if [[ -n $$failed ]]; then echo "signoff-target-checks: failed:$$failed"; exit 1; fi
+
+# Verdict of each level's last sign-off run
+# Only SIGNOFF PASS counts. A report that is missing or unreadable fails, as
+# does any other verdict.
+signoff-verdicts:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    report=$(BUILD_DIR)/signoff/$$level/report.json; \
+	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report 2>/dev/null || echo "unreadable"); \
+	    echo "$$level: sign-off verdict $$verdict ($$report)"; \
+	    if [[ $$verdict != PASS ]]; then failed="$$failed $$level"; fi; \
+	done; \
+	if [[ -n $$failed ]]; then echo "signoff-verdicts: not signed off:$$failed"; exit 1; fi

@@ -244,12 +244,10 @@ Gate-level simulation
 ---------------------
 
 The command repeats every bench run on the synthesized and on the final
-netlist of each level, from three random starts and from all ones. All 24
-runs of the engine bench pass on its synthesized and final netlists (the
-engine's sign-off run). The chip's only sign-off run on its netlists is in
-the record "Chip back end and first sign-off run" in ``runs/``. The second
-pass, recorded in "Chip second pass: routing to convergence, ECO and
-sign-off", has not yet produced netlists for it.
+netlist of each level, from three random starts and from all ones. In the
+sign-off runs of ``make signoff`` at commit da90862 the check passed all 24
+of its items at both levels, on the engine's netlists and on the chip's of
+the 3,422 um die.
 
 In the chip's runs each engine is its routed gate netlist, named as the
 engine's model in the chip's sign-off configuration. The command clears a

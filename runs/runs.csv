@@ -40,14 +40,16 @@ erdenet_chip,12_eco,trial: routing adjustment 0.1 and hold margin 0.1 and far cl
 viterbi_engine,signoff,39cbd80 Metal2 fill at 0.45 um from drawn metal,0.036,0.000,0.052,0,0,629642,66.4,SIGNOFF PASS 29 passed on the refilled GDS; DRC 3 of 3
 erdenet_chip,12_eco,1b1fafa four rounds: the fourth repairs on the routed wires,0.094,0.000,-0.108,,32,,70,75 min on 8 threads; round 4 buffered 78 nets; 2 resized; 31 hold buffers; 218 nets routed again; stage's own extraction with both corners in one session
 erdenet_chip,signoff,1b1fafa final.odb and GDS with 39cbd80 fill; groups run one by one,0.094,0.000,-0.225,,5,512080,70.0,hold -0.225 slow -0.151 typ -0.108 fast at 2 or 3 endpoints; 44 slew and 57 capacitance misses all at SRAM pins; 70 clock sinks over 150 ps; 15 antenna nets; 4 Metal5 shorts; LVS 25 of 26; DRC clean; IR 0.82% at 151.4 mW
-erdenet_chip,13_eco_pins,d029d91 second ECO stage on the first one's database,0.090,0.000,-0.058,,0,,,47 min on 8 threads; 4 marker nets planned again by a full global route and routed first; 57 SRAM outputs and 46 SRAM inputs buffered; 35 far clock-sink buffers; 10 hold delay cells; 254 nets routed again; antenna rounds of 22 then 2 then 1 diodes; no router marker; stage's own extraction, hold slow -0.004
+erdenet_chip,13_eco_pins,d029d91 second ECO stage on the first one's database,0.090,0.000,-0.058,,0,,,"47 min on 8 threads; 4 marker nets planned again by a full global route and routed first; 57 SRAM outputs and 46 SRAM inputs buffered; 35 far clock-sink buffers; 10 hold delay cells; 254 nets routed again; antenna rounds of 22 then 2 then 1 diodes; no router marker; stage's own extraction, hold slow -0.004"
 erdenet_chip,signoff,make signoff at 63ae13e on the d029d91 build; whole run,0.090,0.000,-0.058,,0,515217,70.05,SIGNOFF FAIL on the record item alone (no chip row yet; recorded afterwards with --only ... --record); 26 checks passed; open: routing top_layer tool row; hold -0.004 slow +0.002 typ -0.058 fast; 6 slew and 2 capacitance misses at SRAM pins; 7 clock sinks over 150 ps; LVS 26 of 26; DRC 0; antenna clean; IR 0.82% at 151.5 mW; engine SIGNOFF PASS 29 passed in the same run
-erdenet_chip,14_eco_limits,d2020d7 third ECO stage on the second one's database,0.090,0.000,0.014,,0,,,10 min on 8 threads; 8 SRAM outputs and 9 inputs buffered; 6 clock-sink buffers; 10 hold delay cells; 57 nets routed again; no antenna break; stage's own extraction, hold slow +0.091; sign-off slack, electrical and clocks pass (run with --record, decks not yet ended)
+erdenet_chip,14_eco_limits,d2020d7 third ECO stage on the second one's database,0.090,0.000,0.014,,0,,,"10 min on 8 threads; 8 SRAM outputs and 9 inputs buffered; 6 clock-sink buffers; 10 hold delay cells; 57 nets routed again; no antenna break; stage's own extraction, hold slow +0.091; sign-off slack, electrical and clocks pass (run with --record, decks not yet ended)"
 erdenet_chip,signoff,make signoff at fd97bb3 from an empty build folder; whole run,0.090,0.000,0.014,,0,515841,70.06,SIGNOFF OPEN 30 passed; open: routing top_layer tool row; record 17 of 17 unchanged; DRC 3 of 3 in 2228 s; LVS 26 of 26; engine SIGNOFF PASS 29 passed; targets miss utilization 59.0% and square core 4.56 um
-erdenet_chip,9_route_global,753754c 2,700 um core,-0.555,-9.081,-5.505,0,,,,global route without overflow (688 on the 2,560 um core); wire 3230236 um; hold repaired by the later stages
-erdenet_chip,signoff,753754c 2,700 um core; first build,-0.014,-0.025,0.034,0,2,519240,,third ECO at setup margin 0.0; DRC 3 of 5 (TM2.bR at the core ring; M3Fil.h 24.24% at (1600 1200)); record 12 of 17; LVS 26 of 26
-erdenet_chip,14_eco_limits,e368084 setup repaired to a 0.1 ns margin,0.089,0.000,0.051,,0,,,19 cells added or resized; 33 nets routed again; stage extraction, hold slow +0.079
-erdenet_chip,signoff,e368084 2,700 um core; whole run with --record,0.089,0.000,0.034,,0,519260,53.0,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 0.72% at 155.1 mW; targets miss only the die gap (39.1 um south)
-erdenet_chip,14_eco_limits,f3c3928 3,422 um die trial,-0.089,-0.089,0.011,,0,,,interleaver path through sg13g2_o21ai_1 at 1.20 ns; not signed off
+erdenet_chip,9_route_global,"753754c 2,700 um core",-0.555,-9.081,-5.505,0,,,,"global route without overflow (688 on the 2,560 um core); wire 3230236 um; hold repaired by the later stages"
+erdenet_chip,signoff,"753754c 2,700 um core; first build",-0.014,-0.025,0.034,0,2,519240,,third ECO at setup margin 0.0; DRC 3 of 5 (TM2.bR at the core ring; M3Fil.h 24.24% at (1600 1200)); record 12 of 17; LVS 26 of 26
+erdenet_chip,14_eco_limits,e368084 setup repaired to a 0.1 ns margin,0.089,0.000,0.051,,0,,,"19 cells added or resized; 33 nets routed again; stage extraction, hold slow +0.079"
+erdenet_chip,signoff,"e368084 2,700 um core; whole run with --record",0.089,0.000,0.034,,0,519260,53.0,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 0.72% at 155.1 mW; targets miss only the die gap (39.1 um south)
+erdenet_chip,14_eco_limits,"f3c3928 3,422 um die trial",-0.089,-0.089,0.011,,0,,,interleaver path through sg13g2_o21ai_1 at 1.20 ns; not signed off
 erdenet_chip,14_eco_limits,898f505 slow gate buffered on the worst path,0.236,0.000,0.011,,0,,,1 slow gate buffered; stage extraction hold slow +0.074
-erdenet_chip,signoff,898f505 3,422 um die; whole run with --record,0.236,0.000,0.011,,0,511230,52.9,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 0.75% at 154.9 mW; every target passes; 7 planted faults caught
+erdenet_chip,signoff,"898f505 3,422 um die; whole run with --record",0.236,0.000,0.011,,0,511230,52.9,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 0.75% at 154.9 mW; every target passes; 7 planted faults caught
+erdenet_chip,signoff,make signoff at da90862 from an empty build folder; whole run,0.236,0.000,0.011,,0,511230,52.9,SIGNOFF OPEN 30 passed; open: routing top_layer tool row; record 17 of 17 against runs/signoff.csv (not applicable in the --record run); final netlist and DEF identical to the 898f505 build; DRC 3 of 3 in 2970 s; LVS 26 of 26; IR 0.75% at 154.9 mW; engine SIGNOFF PASS 29 passed; every target passes; every planted fault caught
+viterbi_engine,signoff,make signoff at da90862 from an empty build folder; whole run,0.036,0.000,0.052,,0,,66.4,SIGNOFF PASS 29 passed; record 15 of 15; func and mbist +0.906 capture +0.036 shift +12.152 at slow; IR 0.040% at 51.8 mW

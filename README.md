@@ -13,8 +13,8 @@ units and the SRAMs.
 ![Chip after its ECO](runs/pictures/erdenet_chip_final.png)
 
 The chip's final database after its three ECO stages (build of commit
-898f505, drawn from the database that its sign-off run judged), 3,422 um
-square: cell SRAMs
+898f505, whose final netlist and DEF `make signoff` at commit da90862
+rebuilt exactly), 3,422 um square: cell SRAMs
 in the west column with bank A's pin channel level with the decision
 SRAMs', metric and decision SRAMs around the chip logic in the middle, the
 two engines east, and the 67-pad ring. Signal nets are hidden. The placed
@@ -27,16 +27,17 @@ picture.tcl.
 
 ## Targets and measured figures
 
-The engine's figures come from `make signoff` at commit fd97bb3 on a build
-folder that started empty, which ended SIGNOFF PASS on its routed, filled
-GDS with the same figures as at commit 63ae13e. The chip's come from a
-whole `signoff run` with `--record` on the build of commit 898f505, the
-2,700 um core in a 3,422 um die of runs/erdenet_chip-square-core.rst, and
-from the project's checks on the same build. The 2,560 um core of commit fd97bb3 ended SIGNOFF
-OPEN on the same routing tool row, with the figures of
-runs/erdenet_chip-eco-limits.rst. Earlier chip figures are in
-runs/erdenet_chip-eco-pins.rst, runs/erdenet_chip-second-pass.rst and
-runs/erdenet_chip-signoff.rst.
+Both levels' figures come from `make signoff` at commit da90862 on a build
+folder that started empty: the engine's and the chip's flows to GDS, the
+sign-off command on each level, and the project's checks. The engine ended
+SIGNOFF PASS and the chip SIGNOFF OPEN, with every figure equal to that of
+the earlier build of commit 898f505, whose chip run was recorded with
+`--record`. The chip is the 2,700 um core in a 3,422 um die of the run
+record "Chip core sized for 53% utilization". The 2,560 um core of commit
+fd97bb3 ended SIGNOFF OPEN on the same routing tool row, with the figures
+of the record "Chip third ECO stage: SRAM pins, clock sinks and hold near
+their limits". Earlier chip figures are in the records of the second ECO
+stage, the second pass and the first sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,22 +48,29 @@ runs/erdenet_chip-signoff.rst.
 | utilization | square core, 53% | engine 66.4%; chip 52.9% by the plan's count (die 3,422 um, core 2,700.00 x 2,698.92 um, 1.08 um from square, 40.0 to 42.9 um from the pads) | `make check-targets` |
 | cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 17,708, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
 | scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 375 to 376 flops; chip 8 chains of 1,220 to 1,221 flops, 2 lockup latches each; flush and DR-8 reset patterns pass on both final netlists | `make check-scan-*`, `make check-targets` |
-| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.320 to 1.918 ns at slow (`make check-targets` on the 898f505 build); `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
+| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.320 to 1.918 ns at slow; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
 | IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.040% at 51.8 mW; chip 0.75% at 154.9 mW; both together 0.983% (VDD) at 1.25 times the power | sign-off `ir`, `make check-targets` |
-| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 29 passed (DRC 0, LVS pass); chip SIGNOFF OPEN, 29 passed (DRC 3 of 3, LVS 26 of 26), open only on the routing check's top_layer tool row | `signoff run --record`, signoff/pending |
+| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 29 passed (DRC 0, LVS pass); chip SIGNOFF OPEN, 30 passed (DRC 3 of 3, LVS 26 of 26), open only on the routing check's top_layer tool row | `make signoff`, signoff/pending |
 
 ## Project checks
 
-The project's checks ran on both levels' final databases and netlists of
-the 898f505 build. Flat timing passes in every mode (setup +0.186 ns at
+The project's checks ran in `make signoff` at commit da90862 on both
+levels' final databases and netlists. Flat timing passes in every mode (setup +0.186 ns at
 slow, hold +0.011 ns at fast), and so do both scan checks (chip chains of
 1,220 to 1,221 flops, 16 lockup latches), both four-state checks (RTL and
 netlist) and the BIST cycle check (10,336 cycles). The target check passes
 every target: utilization (52.9%), the square core (1.08 um), the die
 (40.0 um at the least from core to pads), pads, chains, signal layers,
 IR-drop shares (0.983% at 1.25 times the power) and link_clk insertion
-(1.918 ns at most). `make check-faults` caught all 7 planted faults on
-this build.
+(1.918 ns at most). Every planted fault of the checks was caught in the
+same run.
+
+The kit's antenna deck and a stricter copy of it, which gives a gate no
+credit for diffusion that only a higher metal joins, were run once on the
+final GDS of both levels (run record "Antenna ratios without diffusion
+credit"). The kit's deck marks nothing. The strict copy marks one net in the
+engine at a ratio of 208 and one in the chip at 203, against 200, and no
+net across an engine's edge.
 
 ## Closed and open
 
@@ -84,7 +92,8 @@ in its place, so the chip ends SIGNOFF OPEN and is not signed off. Also
 open: the look-ahead check at rate 8/9 (457 bit errors against 414 for full
 trace-back, over its margin of 440, in signoff/pending) and the cell count
 (about 48,700 against 31,000). Hold at the fast corner in func mode is
-thin at +0.011 ns.
+thin at +0.011 ns, on the removal check of the decode reset at the output
+stream's flops, which run on the divided output clock.
 
 ## RTL freeze
 
@@ -140,13 +149,17 @@ Other targets:
 | `make signoff` | both levels from the sources to GDS, the sign-off command on each, then the project's checks, with independent steps side by side |
 | `make model` | the model's self-tests and the look-ahead check |
 
-`make signoff` ran at commit fd97bb3 on a build folder that started
-empty, and rebuilt both levels and every result of the 2,560 um core
-exactly, in about three hours: the engine's flow 45 minutes, its sign-off
-8, the chip's flow 95 and its sign-off 45, with the project's checks beside
-it. The target itself then stopped before the target check's planted
-faults, which is mended. The 2,700 um core was built by the same targets at
-commits e368084 and 898f505 in build folders of their own.
+`make signoff` ran at commit da90862 on a build folder that started
+empty, and rebuilt both levels and every result of the 3,422 um die of
+commit 898f505 exactly, in just under three hours: the engine's flow 54
+minutes, its sign-off 11, the chip's flow 70 and its sign-off 50, with the
+project's checks beside it. That run ended with the message that
+both levels were signed off, because the sign-off command exits 0 on SIGNOFF
+OPEN and the target read only its exit code. The target now reads each
+level's verdict from its report (`make signoff-verdicts`, the last of its
+steps), which passes only on SIGNOFF PASS. Run on that build folder, it
+reports the engine PASS and the chip OPEN and fails, so `make signoff`
+fails while the chip is open.
 
 `build/` is a link made by hand to a folder outside the checkout and is never
 committed. Every stage reruns when the content of its inputs changes.
