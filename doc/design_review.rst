@@ -10,14 +10,15 @@ row whose run belongs to a later stage (sign-off timing, the chip's
 floorplan check) stays open until that stage passes, and so does DR-14,
 whose model check still fails at rate 8/9. The sign-off runs are recorded
 in ``runs/``: "Viterbi engine sign-off", "Chip back end and first sign-off
-run", "Chip second pass: routing to convergence, ECO and sign-off" and
-"Chip second ECO stage: SRAM pins, clock sinks, hold and shorts". The
-engine's whole sign-off run passed again on a build from an empty folder in
-the second pass, and again in the first ``make signoff`` run. The chip's
-sign-off timing after its ECO meets every output budget in every mode,
-which closes DR-10, DR-11 and DR-13. After the second ECO stage its layout
-has no short and passes LVS, and small hold, SRAM pin and clock slew
-misses remain elsewhere.
+run", "Chip second pass: routing to convergence, ECO and sign-off", "Chip
+second ECO stage: SRAM pins, clock sinks, hold and shorts", "Chip third ECO
+stage: SRAM pins, clock sinks and hold near their limits" and "Chip core
+sized for 53% utilization". The chip's sign-off timing after its ECO meets
+every output budget in every mode, which closes DR-10, DR-11 and DR-13.
+``make signoff`` at commit da90862, on a build folder that started empty,
+rebuilt both levels of the 3,422 um die exactly. There the engine ended
+SIGNOFF PASS, and the chip passed every sign-off group but routing, whose
+count of the bond pads' ports above Metal5 stands as the command's item.
 
 .. list-table::
    :header-rows: 1
