@@ -218,27 +218,43 @@ command's ``--early`` run holds each level's constraints to the
 specification's limits. The figures below come from the command's coverage
 and mutant checks on the frozen RTL.
 
+The chip has a second bench of the same top, compiled with
+``ENGINE_GATE_PROBES`` and listed as an extra bench in the chip's sign-off
+configuration, which counts for coverage and mutants. The requirements gate
+the clock of every idle engine, and an engine left clocked changes nothing at
+the pins, so this bench binds probes to the engines' clock gates and control
+ports. It checks that ``ctl_enable`` falls in the cycle after ``ctl_done``
+unless engine 0 starts a second level three cycles later, that it leads
+``ctl_start`` by two cycles and is low otherwise while the engine is idle,
+that the gate opens only one cycle behind ``ctl_enable``, in BIST or in test
+mode, and that both engines' gates stay closed between frames. It runs the
+``qam``, ``parts``, ``reset_decode`` and ``bist`` cases, in about 2 s of
+simulator time on the RTL. The design's own bench stays at the pins.
+
 ==============================  ======================  ======================  =========
 figure                          engine bench            chip bench              bar
 ==============================  ======================  ======================  =========
 lines covered                   100% (615 of 615)       99.5% (1,679 of 1,688)  90%
 branches covered                99.6% (262 of 263)      99.2% (727 of 733)      90%
 mutants caught                  27 of 30                26 of 30                26 of 30
-control-logic mutants caught    20 of 20                17 of 20                14 of 20
+control-logic mutants caught    20 of 20                18 of 20                14 of 20
 ==============================  ======================  ======================  =========
 
 The engine's one missed branch is the test-mode bypass of the datapath's
 reset synchronizer, which the bench never drives. Its three surviving
 mutants (a lost reset of ``branch_last`` and of the ACS decisions, and the
 synchronizer's first stage stuck at 1) change no output. The chip bench
-meets the bar for all mutants exactly. Its seven survivors change no
-byte at the chip's pins: a register loaded before every use loses its
-reset (three mutants), the engines' restart-or-abort write is never
-reached because the chip resets the engines before their BIST, the engine
-settings are latched every cycle but never change in a decode, an idle
-engine stays clocked, and an address generator runs when unused. The
-command's proofs of these stopped at its time limit, so they stand as
-survivors and not as proved equivalent.
+meets the bar for all mutants exactly. Of its control-logic mutants the
+design's own bench catches 17 and the gating bench one more, an idle engine
+left clocked, which ``parts`` catches with an engine's gate open between
+frames. The six survivors change no byte at the chip's pins: a register
+loaded before every use loses its reset (three mutants), the engines'
+restart-or-abort write is never reached because the chip resets the engines
+before their BIST, the engine settings are latched every cycle but never
+change in a decode, and an address generator runs when unused. Neither the
+requirements nor the specification state the behaviour that the last two
+change, so no test of the chip reaches them. The command's proofs of these stopped at its time
+limit, so they stand as survivors and not as proved equivalent.
 
 Gate-level simulation
 ---------------------

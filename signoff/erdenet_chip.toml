@@ -205,3 +205,15 @@ hold = { scan_en = 0, test_mode = 0, "viterbi_engine/scan_in*" = 0 }
 ports = ["out_data*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the floorplan and placement stages"
+
+# Engine clock gating
+# The requirements gate every idle engine's clock. An engine left clocked
+# changes nothing at the pins, so this bench of the same top binds probes to
+# the engines' clock gates and control ports (tb/engine_gate_probes.svh).
+# The design's own bench stays at the pins.
+[[extra_bench]]
+top = "erdenet_chip_tb"
+files = ["tb/erdenet_chip_tb.sv"]
+inc = ["tb"]
+defines = ["ENGINE_GATE_PROBES"]
+plusargs = ["+test=qam +case=qam16 +case2=qam4 +seed=2", "+test=parts +case=parts +seed=4", "+test=reset_decode +case=alternate +seed=9", "+test=bist +case=qam4 +seed=10"]

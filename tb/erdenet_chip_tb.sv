@@ -1,6 +1,12 @@
 // Top-level testbench of erdenet_chip, driven through the pins only
 `timescale 1ns/1ps
 
+// Probes inside the design, for the extra bench of engine clock gating.
+// The sign-off rules keep this bench itself at the pins.
+`ifdef ENGINE_GATE_PROBES
+`include "engine_gate_probes.svh"
+`endif
+
 module erdenet_chip_tb;
 
     // Registers
@@ -120,6 +126,9 @@ module erdenet_chip_tb;
         if (finished)
             return;
         report_ready_response();
+`ifdef ENGINE_GATE_PROBES
+        report_engine_gating();
+`endif
         $display("test %s: %0d errors", test_name, errors);
         finished = 1'b1;
         if (errors == 0)
@@ -136,6 +145,9 @@ module erdenet_chip_tb;
     `include "spi_master.svh"
     `include "tap_driver.svh"
     `include "firmware.svh"
+`ifdef ENGINE_GATE_PROBES
+    `include "clock_gate_checks.svh"
+`endif
 
     // Clocks
     initial begin

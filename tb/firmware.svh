@@ -119,8 +119,14 @@ endtask
 // Sticky bits and the decoded-frame count at the end of a flow
 task automatic check_end(input string context_text, input int decoded);
     #(1000.0);
+`ifdef ENGINE_GATE_PROBES
+    engines_idle_begin(context_text);
+`endif
     expect_status(STATUS_STICKY, 16'h0000, {context_text, ": sticky STATUS bits"});
     spi_expect(REG_FRAMES_DECODED, 16'hFFFF, 16'(decoded), {context_text, ": FRAMES_DECODED"});
+`ifdef ENGINE_GATE_PROBES
+    engines_idle_end();
+`endif
     if (expect_queue.size() != 0)
         fail($sformatf("%s: %0d expected frames did not come out", context_text, expect_queue.size()));
     if (monitor_frame >= 0)
