@@ -131,8 +131,8 @@ macros, unconnected supplies), the floorplan and scan target script with a
 planted-fault run that must fail, and `signoff run --early` at each level.
 The chip's early run judges its synthesized netlist against the placed
 engine's views, which CI builds, in a build folder of its own.
-`.ci/run` passed on a clean clone of commit 8fe46f3, started with an
-empty environment and an empty HOME, in 8 min 3 s (`ci: 8 passed, 0
+`.ci/run` passed on a clean clone of commit 772f03a, started with an
+empty environment and an empty HOME, in 11 min 20 s (`ci: 8 passed, 0
 failed`).
 
 Other targets:
