@@ -229,7 +229,10 @@ unless engine 0 starts a second level three cycles later, that it leads
 that the gate opens only one cycle behind ``ctl_enable``, in BIST or in test
 mode, and that both engines' gates stay closed between frames. It runs the
 ``qam``, ``parts``, ``reset_decode`` and ``bist`` cases, in about 2 s of
-simulator time on the RTL. The design's own bench stays at the pins.
+simulator time on the RTL. It fails when its probes find fewer than two
+engine gates, as it did on a copy whose probes looked for a wrong instance
+name, and on the mutant described below. The design's own bench stays at the
+pins.
 
 ==============================  ======================  ======================  =========
 figure                          engine bench            chip bench              bar

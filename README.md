@@ -77,7 +77,8 @@ net across an engine's edge.
 Closed: the specification and interface, the bit-exact model and its
 cases, the frozen RTL at both levels with `NUM_ENGINES` = 2, both benches
 in CI with coverage (engine 100% of lines and 99.6% of branches, chip
-99.5% and 99.2%), the engine signed off on its routed and filled GDS, the
+99.5% and 99.2%) and a second chip bench that checks the engines' clock
+gating, the engine signed off on its routed and filled GDS, the
 chip's constraints for every mode with its crossings listed, and the
 project's own netlist checks (scan shift with DR-8 patterns, four-state
 reset, BIST cycles) on both final netlists. On the chip, every sign-off
