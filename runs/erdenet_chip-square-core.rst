@@ -222,3 +222,31 @@ at 40.0 um west, 42.0 east, 42.9 south and 40.2 north, utilization at
 
 The hold at the fast corner, +0.011 ns in func mode, is thin. This build
 is the one merged, and the die-gap row leaves ``signoff/pending``.
+
+Rebuilt by ``make signoff``
+---------------------------
+
+``make signoff`` at commit da90862 rebuilt both levels from a build folder
+that started empty, in just under three hours. The chip's final netlist and
+DEF came out identical to those of the 898f505 build, and so did every
+sign-off figure. The engine ended as before, and the chip's run ended::
+
+    OPEN  routing      5 of 6 items passed, 770 s
+    PASS  lvs          26 of 26 items passed, 1989 s
+    PASS  drc          3 of 3 items passed, 2970 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN erdenet_chip (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, faults
+
+The run then printed ``signoff: both levels signed off and every project
+check passed``. The command exits 0 on SIGNOFF OPEN, and the target judged
+each level by that exit code alone. It now ends with ``signoff-verdicts``,
+which reads each level's verdict from its report and passes only on SIGNOFF
+PASS. On the same build folder it gives::
+
+    viterbi_engine: sign-off verdict PASS (build/signoff/viterbi_engine/report.json)
+    erdenet_chip: sign-off verdict OPEN (build/signoff/erdenet_chip/report.json)
+    signoff-verdicts: not signed off: erdenet_chip
+
+``make signoff`` was not run again with the new step, which was run by
+hand on this build folder and, with no reports, on an empty one, where it
+failed on both levels.
