@@ -12,9 +12,10 @@ units and the SRAMs.
 
 ![Chip after its ECO](runs/pictures/erdenet_chip_final.png)
 
-The chip's final database after its three ECO stages (build of commit
-898f505, whose final netlist and DEF `make signoff` at commit da90862
-rebuilt exactly), 3,422 um square: cell SRAMs
+The chip's final database after its three ECO stages, 3,422 um square,
+drawn by the level's picture.tcl from the build that `make signoff` made at
+commit da90862 (the same picture, byte for byte, as from the build of
+commit 898f505): cell SRAMs
 in the west column with bank A's pin channel level with the decision
 SRAMs', metric and decision SRAMs around the chip logic in the middle, the
 two engines east, and the 67-pad ring. Signal nets are hidden. The placed
