@@ -247,6 +247,27 @@ PASS. On the same build folder it gives::
     erdenet_chip: sign-off verdict OPEN (build/signoff/erdenet_chip/report.json)
     signoff-verdicts: not signed off: erdenet_chip
 
-``make signoff`` was not run again with the new step, which was run by
-hand on this build folder and, with no reports, on an empty one, where it
-failed on both levels.
+The new step was first run by hand on this build folder and, with no
+reports, on an empty one, where it failed on both levels.
+
+``make signoff`` ran again at commit a1d804f on the same build folder. Every
+flow stage of both levels was up to date, since no input had changed, so the
+run was the two sign-off runs and the project's checks, in 48 minutes. The
+chip's configuration now lists the clock gating bench as an extra bench,
+which this was the first whole run to include. Every figure equals the
+da90862 run's, and the chip's control mutants rose from 17 to 18 of 20. The
+routing check was also run alone beforehand with sign-off 1.6d, and gave the
+same top_layer item. The run ended::
+
+    SIGNOFF PASS viterbi_engine: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    PASS  mutants      2 of 2 items passed, 1303 s
+    PASS  lvs          26 of 26 items passed, 1512 s
+    PASS  drc          3 of 3 items passed, 2437 s
+    SIGNOFF OPEN erdenet_chip (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, faults
+    check_targets: 0 misses, see build/checks/timing/targets.txt
+    erdenet_chip: sign-off verdict OPEN (build/signoff/erdenet_chip/report.json)
+    signoff-verdicts: not signed off: erdenet_chip
+    signoff: failed, see the steps above
+
+Every project check and every planted fault passed as before. The only
+failing step is the verdict step, on the chip's open routing item.

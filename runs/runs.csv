@@ -53,3 +53,5 @@ erdenet_chip,14_eco_limits,898f505 slow gate buffered on the worst path,0.236,0.
 erdenet_chip,signoff,"898f505 3,422 um die; whole run with --record",0.236,0.000,0.011,,0,511230,52.9,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 0.75% at 154.9 mW; every target passes; 7 planted faults caught
 erdenet_chip,signoff,make signoff at da90862 from an empty build folder; whole run,0.236,0.000,0.011,,0,511230,52.9,SIGNOFF OPEN 30 passed; open: routing top_layer tool row; record 17 of 17 against runs/signoff.csv (not applicable in the --record run); final netlist and DEF identical to the 898f505 build; DRC 3 of 3 in 2970 s; LVS 26 of 26; IR 0.75% at 154.9 mW; engine SIGNOFF PASS 29 passed; every target passes; every planted fault caught
 viterbi_engine,signoff,make signoff at da90862 from an empty build folder; whole run,0.036,0.000,0.052,,0,,66.4,SIGNOFF PASS 29 passed; record 15 of 15; func and mbist +0.906 capture +0.036 shift +12.152 at slow; IR 0.040% at 51.8 mW
+erdenet_chip,signoff,make signoff at a1d804f on the da90862 build folder; flow stages up to date,0.236,0.000,0.011,,0,511230,52.9,SIGNOFF OPEN 30 passed; open: routing top_layer tool row (also alone with signoff 1.6d); first whole run with the clock gating extra bench: control mutants 18 of 20; DRC 3 of 3 in 2437 s; LVS 26 of 26; IR 0.75% at 154.9 mW; every target passes; every planted fault caught; signoff-verdicts fails on the chip's OPEN
+viterbi_engine,signoff,make signoff at a1d804f on the da90862 build folder; flow stages up to date,0.036,0.000,0.052,,0,,66.4,SIGNOFF PASS 29 passed; figures equal to the da90862 run

@@ -33,7 +33,10 @@ folder that started empty: the engine's and the chip's flows to GDS, the
 sign-off command on each level, and the project's checks. The engine ended
 SIGNOFF PASS and the chip SIGNOFF OPEN, with every figure equal to that of
 the earlier build of commit 898f505, whose chip run was recorded with
-`--record`. The chip is the 2,700 um core in a 3,422 um die of the run
+`--record`. `make signoff` at commit a1d804f, on that build folder with
+every flow stage up to date, repeated both sign-off runs and the project's
+checks with the same figures, and was the first whole run with the chip's
+clock gating bench. The chip is the 2,700 um core in a 3,422 um die of the run
 record "Chip core sized for 53% utilization". The 2,560 um core of commit
 fd97bb3 ended SIGNOFF OPEN on the same routing tool row, with the figures
 of the record "Chip third ECO stage: SRAM pins, clock sinks and hold near
@@ -161,7 +164,9 @@ OPEN and the target read only its exit code. The target now reads each
 level's verdict from its report (`make signoff-verdicts`, the last of its
 steps), which passes only on SIGNOFF PASS. Run on that build folder, it
 reports the engine PASS and the chip OPEN and fails, so `make signoff`
-fails while the chip is open.
+fails while the chip is open. At commit a1d804f, `make signoff` on the same
+build folder found every flow stage up to date, ran both sign-off runs and
+the project's checks in 48 minutes, and failed only on that step.
 
 `build/` is a link made by hand to a folder outside the checkout and is never
 committed. Every stage reruns when the content of its inputs changes.
