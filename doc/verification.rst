@@ -251,12 +251,14 @@ meets the bar for all mutants exactly. Of its control-logic mutants the
 design's own bench catches 17 and the gating bench one more, an idle engine
 left clocked, which ``parts`` catches with an engine's gate open between
 frames. The six survivors change no byte at the chip's pins: a register
-loaded before every use loses its reset (three mutants), the engines'
-restart-or-abort write is never reached because the chip resets the engines
-before their BIST, the engine settings are latched every cycle but never
-change in a decode, and an address generator runs when unused. Neither the
-requirements nor the specification state the behaviour that the last two
-change, so no test of the chip reaches them. The command's proofs of these stopped at its time
+loaded before every use loses its reset (three mutants), an engine's
+survivor write address follows its step count during a restart or abort,
+when the write enable is low, so that only an idle RAM's pins change (read
+from the RTL of the step control and the survivor memory), the engine
+settings are latched every cycle but never change in a decode, and an
+address generator runs when unused. Neither the requirements nor the
+specification state the behaviour that the last two change, so no test of
+the chip reaches them. The command's proofs of these stopped at its time
 limit, so they stand as survivors and not as proved equivalent.
 
 Gate-level simulation
