@@ -136,9 +136,9 @@ macros, unconnected supplies), the floorplan and scan target script with a
 planted-fault run that must fail, and `signoff run --early` at each level.
 The chip's early run judges its synthesized netlist against the placed
 engine's views, which CI builds, in a build folder of its own.
-`.ci/run` passed on a clean clone of commit 10c98d6, started with an
-empty environment and an empty HOME, in 8 min 53 s (`ci: 8 passed, 0
-failed`), and on one of commit 772f03a in 11 min 20 s.
+`.ci/run` passed on a clean clone of commit 8849d01, started with an
+empty environment and an empty HOME, in 7 min 17 s (`ci: 8 passed, 0
+failed`), as it did on clean clones of commits 10c98d6 and 772f03a.
 
 Other targets:
 
