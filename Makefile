@@ -43,12 +43,12 @@ $(BUILD_DIR):
 # The model's self-tests, the bench and the mutants of every level that has a
 # design.json, then each level's steps.
 .PHONY: ci ci-bench ci-mutants model-test model
-ci: model-test ci-bench ci-mutants $(CI_STEPS)
-	@echo "ci: $(words model-test ci-bench ci-mutants $(CI_STEPS)) passed, 0 failed"
+ci: model ci-bench ci-mutants $(CI_STEPS)
+	@echo "ci: $(words model ci-bench ci-mutants $(CI_STEPS)) passed, 0 failed"
 
 # Reference model
-# The look-ahead check takes over a minute and misses its margin at rate
-# 8/9, a listed miss, so it runs in make model and not in CI.
+# The model's self-tests, the committed cases against it, and the look-ahead
+# check of the trace-back rule.
 model-test:
 	python3 model/test_model.py
 	python3 model/check_cases.py
@@ -118,11 +118,15 @@ signoff-steps: signoff-viterbi_engine signoff-erdenet_chip signoff-netlist-check
 
 # The command's exit code stays ignored here, because it exits 0 on SIGNOFF
 # OPEN and PARTIAL. signoff-verdicts reads the verdicts from the reports.
+# After a change that moves the main figures, make signoff
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_RECORD ?=
+
 signoff-viterbi_engine: viterbi_engine-handoff
-	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/viterbi_engine || true
+	$(SIGNOFF) run signoff/viterbi_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/viterbi_engine || true
 
 signoff-erdenet_chip: erdenet_chip-gds signoff-viterbi_engine
-	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/erdenet_chip || true
+	$(SIGNOFF) run signoff/erdenet_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/erdenet_chip || true
 
 # Netlist checks and their faults, one at a time
 signoff-netlist-checks: erdenet_chip-gds

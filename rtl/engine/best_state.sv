@@ -6,16 +6,15 @@
 // state, so no copy of the arrays is needed. The left candidate has the lower
 // state numbers and wins ties.
 module best_state (
-    input  logic         clk,
-    input  logic         rst_n,
-    input  logic         clear,
-    input  logic         sample,
-    input  logic         select_odd,
-    input  logic [639:0] metrics,
-    input  logic [383:0] states_even,
-    input  logic [383:0] states_odd,
-    output logic         request,
-    output logic [5:0]   start_state
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              clear,
+    input  logic              sample,
+    input  logic [2:0]        select,
+    input  logic [639:0]      metrics,
+    input  logic [2:0][383:0] states,
+    output logic              request,
+    output logic [5:0]        start_state
 );
 
     // Nine bits compare exactly: after any decision step every metric lies
@@ -44,7 +43,9 @@ module best_state (
 
     // Candidates from the registers of the decision step
     for (genvar n = 0; n < 64; n++) begin : g_leaf
-        assign leaf[n] = {metrics[10*n +: 9], select_odd ? states_odd[6*n +: 6] : states_even[6*n +: 6]};
+        assign leaf[n] = {metrics[10*n +: 9], ({6{select[0]}} & states[0][6*n +: 6])
+                                             | ({6{select[1]}} & states[1][6*n +: 6])
+                                             | ({6{select[2]}} & states[2][6*n +: 6])};
     end
 
     // Stages run every cycle; the sample flags mark the wanted result

@@ -8,18 +8,18 @@ module step_control (
     input  logic       abort,
     input  logic       branch_valid,
     input  logic       branch_last,
-    output logic       start_even,
-    output logic       start_odd,
+    output logic [2:0] start,
     output logic       write_enable,
     output logic [7:0] write_address,
     output logic       sample,
-    output logic       select_odd,
+    output logic [2:0] select,
     output logic       final_request,
-    output logic [1:0] final_count,
+    output logic [2:0] final_count,
     output logic [5:0] final_top
 );
 
-    logic [7:0] step;
+    logic [8:0] step;
+    logic [1:0] third;
     logic [1:0] blocks_seen;
     logic       block_end;
     logic       final_step;
@@ -27,16 +27,21 @@ module step_control (
 
     assign block_end = (step[5:0] == 6'd63);
 
-    // Step count, with whole blocks counted up to three
+    // Step count, the block index mod 3, and whole blocks counted up to three
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step        <= '0;
+            third       <= '0;
             blocks_seen <= '0;
         end else if (restart) begin
             step        <= '0;
+            third       <= '0;
             blocks_seen <= '0;
         end else if (branch_valid) begin
-            step <= step + 8'd1;
+            step <= step + 9'd1;
+            if (block_end) begin
+                third <= (third == 2'd2) ? 2'd0 : third + 2'd1;
+            end
             if (block_end && blocks_seen != 2'd3) begin
                 blocks_seen <= blocks_seen + 2'd1;
             end
@@ -44,22 +49,26 @@ module step_control (
     end
 
     // Trace-forward arrays start with the decisions of the step after their
-    // boundaries, which they take one step late: at steps 65 and 1 mod 128.
-    // Both flags are registers, since each drives 384 selects.
+    // boundaries, which they take one step late: array a at step 1 of each
+    // block whose index is a + 1 mod 3. The flags are registers, since each
+    // drives 384 selects.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start_even <= 1'b0;
-            start_odd  <= 1'b0;
+            start <= '0;
         end else if (restart) begin
-            start_even <= 1'b0;
-            start_odd  <= 1'b0;
+            start <= '0;
         end else if (branch_valid) begin
-            start_even <= (step[6:0] == 7'd64);
-            start_odd  <= (step[6:0] == 7'd0);
+            start[0] <= (step[5:0] == 6'd0) && (third == 2'd1);
+            start[1] <= (step[5:0] == 6'd0) && (third == 2'd2);
+            start[2] <= (step[5:0] == 6'd0) && (third == 2'd0);
         end
     end
 
     // Survivor write of the step just taken
+    // Each pass through the memory writes its blocks in the other direction,
+    // so that a block goes into the words in the order in which trace-back
+    // reads the block that was there, and trace-back may read it up to the
+    // last cycle before its word is overwritten.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable  <= 1'b0;
@@ -68,34 +77,38 @@ module step_control (
             write_enable <= 1'b0;
         end else begin
             write_enable  <= branch_valid;
-            write_address <= step;
+            write_address <= {step[7:6], step[5:0] ^ {6{step[8]}}};
         end
     end
 
-    // Best state after step 64b + 191 decides block b
+    // Best state after step 64b + 239 decides block b
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample <= 1'b0;
         end else if (restart || abort) begin
             sample <= 1'b0;
         end else begin
-            sample <= branch_valid && block_end && blocks_seen[1];
+            sample <= branch_valid && (step[5:0] == 6'd47) && (blocks_seen == 2'd3);
         end
     end
 
-    // A sample in an odd block (bit 6 of the sampled step set) reads the odd
-    // start-state array. The flag has a register of its own, since it drives
-    // the 384 start-state selects of the best-state search.
+    // A sample in block b + 3 reads the start-state array of block b, whose
+    // index is the same mod 3. The flags have registers of their own, since
+    // each drives the 384 start-state selects of the best-state search.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            select_odd <= 1'b0;
+            select <= '0;
         end else begin
-            select_odd <= step[6];
+            select[0] <= (third == 2'd0);
+            select[1] <= (third == 2'd1);
+            select[2] <= (third == 2'd2);
         end
     end
 
-    // Blocks left at the end of the trellis: the last one, and the one or two
-    // before it that no best state 128 steps beyond their end has decided
+    // Blocks left at the end of the trellis: the last one, and the two or
+    // three before it that no best state 176 steps beyond their end has
+    // decided. A last step at 47 or later in its block samples the best state
+    // for the block three before it.
     assign final_step = branch_valid && branch_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -104,10 +117,10 @@ module step_control (
             final_top   <= '0;
         end else if (final_step) begin
             final_top <= step[5:0];
-            if (block_end) begin
-                final_count <= (blocks_seen == 2'd0) ? 2'd1 : 2'd2;
+            if (step[5:0] >= 6'd47 && blocks_seen == 2'd3) begin
+                final_count <= 3'd3;
             end else begin
-                final_count <= blocks_seen[1] ? 2'd3 : blocks_seen + 2'd1;
+                final_count <= {1'b0, blocks_seen} + 3'd1;
             end
         end
     end

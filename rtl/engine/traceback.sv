@@ -7,9 +7,12 @@
 // word, and the reads end at step 64b + 6.
 //
 // Jobs come in block order: one from each best-state result, then at the end
-// of the trellis the one to three blocks that no best state has decided. Of
+// of the trellis the one to four blocks that no best state has decided. Of
 // those, the last starts from state 0 at the trellis end and the others from
-// entry 0 of the trace-forward array of their own block's parity.
+// entry 0 of the trace-forward array of their own block's index mod 3.
+//
+// Block b lies in survivor words 64 (b mod 4) up, read upwards or downwards as
+// bit 2 of b says, which follows the write address.
 module traceback (
     input  logic        clk,
     input  logic        rst_n,
@@ -17,13 +20,13 @@ module traceback (
     input  logic        best_request,
     input  logic [5:0]  best_start,
     input  logic        final_request,
-    input  logic [1:0]  final_count,
+    input  logic [2:0]  final_count,
     input  logic [5:0]  final_top,
-    input  logic [5:0]  even_start,
-    input  logic [5:0]  odd_start,
+    input  logic [17:0] array_start,
     output logic        read_enable,
     output logic [7:0]  read_address,
     input  logic [63:0] read_data,
+    output logic        word_read,
     output logic        job_read_done,
     output logic        bit_valid,
     output logic        bit_value,
@@ -40,16 +43,18 @@ module traceback (
         logic       use_word;
         logic       last;
         logic [1:0] source;
-        logic       odd;
+        logic [1:0] array;
     } token_t;
 
     logic [1:0] best_pending;
-    logic [1:0] final_pending;
+    logic [2:0] final_pending;
     logic       busy;
     logic       first;
     logic [5:0] position;
-    logic [1:0] block;
-    logic [1:0] next_block;
+    logic [2:0] block;
+    logic [2:0] next_block;
+    logic [1:0] array;
+    logic [1:0] next_array;
     logic [1:0] source;
     logic       last_token;
     logic       start_job;
@@ -65,9 +70,9 @@ module traceback (
 
     // Job queue
     assign last_token   = busy && (position == 6'd0);
-    assign start_job    = ((best_pending != 2'd0) || (final_pending != 2'd0)) && (!busy || last_token);
+    assign start_job    = ((best_pending != 2'd0) || (final_pending != 3'd0)) && (!busy || last_token);
     assign start_best   = (best_pending != 2'd0);
-    assign start_source = start_best ? START_BEST : ((final_pending == 2'd1) ? START_ZERO : START_ARRAY);
+    assign start_source = start_best ? START_BEST : ((final_pending == 3'd1) ? START_ZERO : START_ARRAY);
     assign start_top    = (start_source == START_ZERO) ? final_top : 6'd63;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -82,7 +87,7 @@ module traceback (
             if (final_request) begin
                 final_pending <= final_count;
             end else if (start_job && !start_best) begin
-                final_pending <= final_pending - 2'd1;
+                final_pending <= final_pending - 3'd1;
             end
         end
     end
@@ -98,12 +103,15 @@ module traceback (
             position    <= '0;
             block       <= '0;
             next_block  <= '0;
+            array       <= '0;
+            next_array  <= '0;
             source      <= START_BEST;
             read_enable <= 1'b0;
         end else if (clear) begin
             busy        <= 1'b0;
             first       <= 1'b0;
             next_block  <= '0;
+            next_array  <= '0;
             read_enable <= 1'b0;
         end else begin
             busy        <= busy_next;
@@ -114,15 +122,20 @@ module traceback (
             end
             if (start_job) begin
                 block      <= next_block;
-                next_block <= next_block + 2'd1;
+                next_block <= next_block + 3'd1;
+                array      <= next_array;
+                next_array <= (next_array == 2'd2) ? 2'd0 : next_array + 2'd1;
                 source     <= start_source;
             end
         end
     end
 
-    assign read_address = {block, position};
+    assign read_address = {block[1:0], position ^ {6{block[2]}}};
 
-    // Credit for the ACS once a best-state job has read its last word
+    // Credit for the ACS: a word for each read of a best-state job, and the
+    // six unread words of its block after the last read
+    assign word_read = read_enable && (source == START_BEST);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             job_read_done <= 1'b0;
@@ -147,7 +160,7 @@ module traceback (
             token_1.use_word <= read_enable;
             token_1.last     <= last_token;
             token_1.source   <= source;
-            token_1.odd      <= block[0];
+            token_1.array    <= array;
             token_2          <= token_1;
         end
     end
@@ -163,8 +176,14 @@ module traceback (
         end else if (token_1.first) begin
             case (token_1.source)
                 START_BEST:  state <= best_start;
-                START_ARRAY: state <= token_1.odd ? odd_start : even_start;
-                default:     state <= 6'd0;
+                START_ARRAY: begin
+                    case (token_1.array)
+                        2'd0:    state <= array_start[5:0];
+                        2'd1:    state <= array_start[11:6];
+                        default: state <= array_start[17:12];
+                    endcase
+                end
+                default: state <= 6'd0;
             endcase
         end else if (token_2.valid) begin
             state <= {state[4:0], token_2.use_word && read_data[state]};

@@ -42,10 +42,11 @@ module viterbi_engine (
     localparam logic [1:0] LOAD = 2'd1;
     localparam logic [1:0] RUN  = 2'd2;
 
-    // The survivor memory holds 256 steps and the first six of every block
-    // are never read, so step t may be written once trace-back has read its
-    // last word of block (t - 262) / 64. Each finished job adds 64 steps.
-    localparam logic [8:0] FIRST_CREDIT = 9'd262;
+    // The survivor memory holds 256 steps. Step 64b + 256 + j overwrites the
+    // word that trace-back reads j-th in block b, and the last six words of a
+    // block to be overwritten are never read. Each read adds a step, and a
+    // finished job the six unread ones.
+    localparam logic [8:0] FIRST_CREDIT = 9'd256;
 
     logic        gated_clk;
     logic        acs_clk;
@@ -80,22 +81,21 @@ module viterbi_engine (
     logic         branch_last;
     logic [639:0] state_metrics;
     logic [63:0]  decisions;
-    logic [383:0] states_even;
-    logic [383:0] states_odd;
-    logic         start_even;
-    logic         start_odd;
+    logic [2:0][383:0] start_states;
+    logic [2:0]   array_start;
     logic         write_enable;
     logic [7:0]   write_address;
     logic         sample;
-    logic         select_odd;
+    logic [2:0]   array_select;
     logic         final_request;
-    logic [1:0]   final_count;
+    logic [2:0]   final_count;
     logic [5:0]   final_top;
     logic         best_request;
     logic [5:0]   best_start;
     logic         read_enable;
     logic [7:0]   read_address;
     logic [63:0]  read_data;
+    logic         word_read;
     logic         job_read_done;
     logic         bit_valid;
     logic         bit_value;
@@ -240,7 +240,7 @@ module viterbi_engine (
         end else if (restart || abort) begin
             credit <= restart ? FIRST_CREDIT : 9'd0;
         end else begin
-            credit <= credit - {8'd0, issue} + (job_read_done ? 9'd64 : 9'd0);
+            credit <= credit - {8'd0, issue} + {8'd0, word_read} + (job_read_done ? 9'd6 : 9'd0);
         end
     end
 
@@ -291,11 +291,9 @@ module viterbi_engine (
     trace_forward u_trace_forward (
         .clk         (acs_clk),
         .rst_n       (datapath_rst_n),
-        .start_even  (start_even),
-        .start_odd   (start_odd),
+        .start       (array_start),
         .decisions   (decisions),
-        .states_even (states_even),
-        .states_odd  (states_odd)
+        .states      (start_states)
     );
 
     step_control u_step_control (
@@ -305,12 +303,11 @@ module viterbi_engine (
         .abort         (abort),
         .branch_valid  (branch_valid),
         .branch_last   (branch_last),
-        .start_even    (start_even),
-        .start_odd     (start_odd),
+        .start         (array_start),
         .write_enable  (write_enable),
         .write_address (write_address),
         .sample        (sample),
-        .select_odd    (select_odd),
+        .select        (array_select),
         .final_request (final_request),
         .final_count   (final_count),
         .final_top     (final_top)
@@ -321,10 +318,9 @@ module viterbi_engine (
         .rst_n       (datapath_rst_n),
         .clear       (clear),
         .sample      (sample),
-        .select_odd  (select_odd),
+        .select      (array_select),
         .metrics     (state_metrics),
-        .states_even (states_even),
-        .states_odd  (states_odd),
+        .states      (start_states),
         .request     (best_request),
         .start_state (best_start)
     );
@@ -354,11 +350,11 @@ module viterbi_engine (
         .final_request (final_request),
         .final_count   (final_count),
         .final_top     (final_top),
-        .even_start    (states_even[5:0]),
-        .odd_start     (states_odd[5:0]),
+        .array_start   ({start_states[2][5:0], start_states[1][5:0], start_states[0][5:0]}),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     (read_data),
+        .word_read     (word_read),
         .job_read_done (job_read_done),
         .bit_valid     (bit_valid),
         .bit_value     (bit_value),
