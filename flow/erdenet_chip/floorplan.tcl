@@ -2,14 +2,17 @@
 # blockages and the pad ring
 
 # Die and core
-# The core holds the measured 3.86 mm2 of cells and SRAMs at 53% utilization.
+# The core holds the measured 3.95 mm2 of cells and SRAMs at 53% utilization.
+# It grew from 2,700 um by ten rows (37.8 um, half the strap pitch) when the
+# engine's third start-state array added about 44,000 um2 to each engine,
+# which keeps the straps' distances to the core ring as they were.
 # Pads are 180 um deep behind 70 um bond pads and the seal ring, and at
 # least 40 um are left between the pads and the core for the core ring. The
 # core's bottom edge is the first row grid line (3.78 um) above the margin,
 # and its height is a whole number of rows within one row of its width, so
 # that the rows fill it exactly. The die is square, and its side is the
 # core's top edge plus the margin, rounded up to a whole micron.
-set core_side 2700.0
+set core_side 2737.8
 set core_margin 360.0
 set row_pitch 3.78
 set core_bottom_edge [expr {$row_pitch * ceil($core_margin / $row_pitch)}]

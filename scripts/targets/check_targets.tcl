@@ -110,7 +110,7 @@ judge [expr {$difference <= $row_height}] "square core" [format \
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set die_target 3422.0
+set die_target 3460.0
 set ring_gap 40.0
 proc side_of {box die} {
     set distances [list \
