@@ -5,10 +5,10 @@ set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "6_detai
 load_stage [file join $::build_dir $stage.odb] func
 
 # Targets
-# The engine is 900 x 1100 um, for about 50% cell density around its two
+# The engine is 900 x 1180 um, for about 50% cell density around its two
 # survivor SRAMs. The bound leaves room for the clock tree and the repairs
 # still to come.
-set die_target {900.0 1100.0}
+set die_target {900.0 1180.0}
 set cell_density_max 0.55
 set halo 10.0
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist

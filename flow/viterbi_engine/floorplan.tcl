@@ -2,13 +2,15 @@
 
 # Die and core
 # A placement at 900 x 1000 um came out at 57% cell density, over the 55%
-# that leaves room for the clock tree and hold repair. At 1100 um it is near
-# 52%. Core edges lie on the site (0.48 um) and row (3.78 um) grid: 1833
-# sites by 285 rows.
+# that leaves room for the clock tree and hold repair, and 1100 um gave 52%.
+# The third start-state array of the 176-step look-ahead took the placed
+# cells to 57% at 1100 um again, and 1180 um brings them back near 52%.
+# Core edges lie on the site (0.48 um) and row (3.78 um) grid: 1833 sites
+# by 306 rows.
 set die_width 900.0
-set die_height 1100.0
+set die_height 1180.0
 set die_area [list 0 0 $die_width $die_height]
-set core_area {10.08 11.34 889.92 1088.64}
+set core_area {10.08 11.34 889.92 1168.02}
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
 make_ihp_tracks
 
