@@ -25,10 +25,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs
+# Setup is repaired on global-route parasitics, which ran 0.36 ns optimistic
+# on the ACS array's branch-metric paths of the 1,180 um engine. The repair
+# stopped at +0.087 ns there, where the extracted slack was -0.270 ns.
+set eco_setup_margin 0.5
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $::hold_margin -setup_margin $eco_setup_margin
 
 # Added and resized cells
 set changed {}
