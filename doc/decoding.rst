@@ -136,11 +136,11 @@ Survivors and trace-back
 ------------------------
 
 The trellis is cut into blocks of 64 steps, block ``b`` holding steps
-``64b`` to ``64b + 63``. A block is decided by trace-back from a state 128
+``64b`` to ``64b + 63``. A block is decided by trace-back from a state 176
 steps beyond its end:
 
-* When ``64b + 191 <= T - 1``, trace-back starts from the best state after
-  step ``64b + 191``: the state with the smallest metric, and the lowest
+* When ``64b + 239 <= T - 1``, trace-back starts from the best state after
+  step ``64b + 239``: the state with the smallest metric, and the lowest
   number among equals. The spread of the 64 metrics stays below 168 (six
   steps of at most 28), so comparing them modulo 1,024 gives their true
   order.

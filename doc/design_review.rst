@@ -139,12 +139,13 @@ count of the bond pads' ports above Metal5 stands as the command's item.
        and the east column has no room to grow.
      - The engine synthesized to 17,708 cells with 3,002 flops and did not
        fit 900 x 700 um (111% at global placement), and at 900 x 1000 um
-       its cell density was 57.0%. It is now 900 x 1100 um, at 51.7% cell
-       density and 61.5% utilization with no global-route overflow. The
-       east column holds two engines in 2 x 1,100 + 60 = 2,260 um, and
-       ``NUM_ENGINES`` is 2.
-     - engine placement and global route, record "Viterbi engine
-       placement" in ``runs/``
+       its cell density was 57.0%. It became 900 x 1100 um, at 51.7% cell
+       density. With the 176-step look-ahead of DR-14 it maps to 19,970
+       cells with 3,401 flops and is 900 x 1180 um, at 52.3% cell density
+       and 61.4% utilization. The east column holds two engines in
+       2 x 1,180 + 60 = 2,420 um, and ``NUM_ENGINES`` is 2.
+     - engine placement and global route, records "Viterbi engine
+       placement" and "176-step look-ahead" in ``runs/``
      - closed at global route
    * - DR-10
      - high
@@ -198,19 +199,20 @@ count of the bond pads' ports above Metal5 stands as the command's item.
        the look-ahead check that rule makes 195 bit errors at rate 7/8 and
        814 at rate 8/9, where a trace-back over the whole frame makes 61
        and 414.
-     - Blocks are decided from the best state 128 steps beyond their end,
-       not 64, with two staggered start-state arrays and all four 64-step
-       survivor blocks in use. At rate 7/8 this makes 61 errors in 357,000
-       bits, as many as full trace-back. At rate 8/9 it makes 457 in
-       362,400 bits against 414, over the check's margin of
-       1.05 x 414 + 5 = 440. A 192-step look-ahead would keep five blocks,
-       320 steps, in use, more than the 256 steps that the two 256x32
-       survivor memories of the requirements hold, so no further fix is
-       planned.
-     - model check ``model/lookahead_study.py`` (``make model``), and
-       engine bench ``rate89`` and chip bench ``workload`` at rate 8/9,
-       bit-exact against the model
-     - open: the check fails at rate 8/9 (457 against 440)
+     - Blocks are decided from the best state 176 steps beyond their end,
+       with three staggered start-state arrays. A first fix with 128 steps
+       and two arrays made 457 errors at rate 8/9, over the check's margin
+       of 1.05 x 414 + 5 = 440. Each pass through the survivor memory now
+       writes in the direction opposite to the one before, so a block's
+       words are overwritten in the order in which trace-back reads them.
+       Trace-back may then read block b until step 64b + 255, and the two
+       256x32 memories hold the longer look-ahead. At rate 7/8 the rule
+       makes 61 errors in 357,000 bits and at rate 8/9 414 in 362,400,
+       both as many as full trace-back.
+     - model check ``model/lookahead_study.py`` (``make model`` and CI),
+       and engine bench ``rate89`` and chip bench ``workload`` at rate
+       8/9, bit-exact against the model
+     - closed by the model check
    * - DR-15
      - high
      - Frame N's output stream still reads its bank's set after the final

@@ -13,7 +13,7 @@ frame over SPI.
 The chip is built in IHP SG13G2 for a 103 MHz core clock (9.708 ns) inside a
 67-pad ring. It holds ten SRAMs of its own and two copies of one hardened
 Viterbi engine with two SRAMs each. The plan put the design at about 31,000
-standard cells, and the synthesized design has about 48,700 (see "Units").
+standard cells, and the synthesized design has about 53,300 (see "Units").
 What a user sees at the pins and in the registers is specified in the
 chapter "Erdenet-MLC interface", and the arithmetic that the reference
 model and the RTL share bit for bit in the chapter "Decoding arithmetic".
@@ -71,7 +71,7 @@ The chip level holds the link, the memories, the sweep, the scheduling and
 the control. The engines form the second level. The plan estimated every
 unit in standard cells. The last column gives the count of a Yosys mapping
 of the RTL to the slow library, unit by unit, with the SRAMs and the engines
-as black boxes. The flow's own synthesis counts more cells (23,944 for the
+as black boxes. The flow's own synthesis counts more cells (26,032 for the
 engine), and the placed figures are in ``runs/``.
 
 ==========================  ======  ==============================================================  ========  ===========
@@ -95,7 +95,7 @@ jtag_tap                    chip    IEEE 1149.1 TAP with BYPASS, IDCODE, MBIST_C
                                     MBIST_STATUS
 mbist_controller            chip    March C- over the chip's ten memories, starts the engines'      800       245
                                     own BIST
-viterbi_engine              engine  one level's decode, below                                       8,000     17,708
+viterbi_engine              engine  one level's decode, below                                       8,000     19,970
 ==========================  ======  ==============================================================  ========  ===========
 
 Synthesized as a whole, the chip outside the engines comes to 13,321 cells,
@@ -106,8 +106,8 @@ interleaver generators and a seven-stage metric pipeline.
 
 The requirements accept two or three engines after trial synthesis, and
 ``NUM_ENGINES`` takes the count that brings the chip nearest their 31,000
-cells. Two engines give 13,321 + 2 x 17,708 = 48,737 cells and three
-would give 66,445, so ``NUM_ENGINES`` is 2. Three engines of the size
+cells. Two engines give 13,321 + 2 x 19,970 = 53,261 cells and three
+would give 73,231, so ``NUM_ENGINES`` is 2. Three engines of the size
 given in "Floorplan" would not fit the core's east column either.
 
 An engine contains these parts:
@@ -116,7 +116,7 @@ An engine contains these parts:
   the tail,
 * branch_metric, which computes the 16 branch metrics of a step,
 * acs_array, 64 acs_unit that complete one trellis step a cycle,
-* trace_forward, two start-state arrays of 64 six-bit states,
+* trace_forward, three start-state arrays of 64 six-bit states,
 * best_state, which finds the state with the smallest metric in four
   register stages of 32, 8, 2 and 1 candidates,
 * step_control, which counts the steps and schedules the best-state samples
@@ -128,9 +128,11 @@ An engine contains these parts:
 * engine_bist, the engine's clock gates and the reset synchronizer of its
   datapath.
 
-The engine maps to 17,708 cells, 3,002 of them flops, more than twice the
-estimate. The ACS array takes 7,893 cells, the best-state tree 3,581,
-trace-forward 2,688 and depuncture 1,311.
+The engine maps to 19,970 cells, 3,401 of them flops, more than twice the
+estimate. The ACS array takes 7,893 cells, the best-state tree 4,672,
+trace-forward 4,032 and depuncture 1,311. The third start-state array of the
+176-step look-ahead added 2,343 cells to the 17,627 that the same mapping
+gives for the engine with two arrays.
 
 Soft metrics have 4 bits and state metrics 10 bits, as fixed in the chapter
 "Decoding arithmetic". Every state can be reached from every other in six
@@ -143,14 +145,19 @@ A trellis step writes its 64 decision bits, 32 into each survivor memory at
 one address, so the memories keep the last 256 steps, four blocks of 64.
 Each start-state array records, for every current state, the state it
 passed through at a block boundary. An array starts at the end of a block
-and runs for 128 steps, so when the ACS has finished step 64b + 191 the
+and runs for 192 steps, so when the ACS has finished step 64b + 239 the
 array started at the end of block b gives the start state for block b, and
 trace-back only has to walk block b itself. The decoded bit of a step is
 bit 5 of the state after it, so the six lowest steps of a block need no
-survivor word, and trace-back reads 58 words for a block of 64 steps. It
-therefore finishes each block before the ACS needs that block's memory
-again. How the blocks are shared is given in "Rules settled by the second
-review".
+survivor word, and trace-back reads 58 words for a block of 64 steps.
+
+Block b takes words 64 (b mod 4) to 64 (b mod 4) + 63, upwards when bit 2
+of b is 0 and downwards when it is 1. Block b + 4 therefore overwrites
+block b's words in the order in which trace-back reads them, from the
+block's last step down. Trace-back starts on block b a few cycles after
+step 64b + 239 and reads a word a cycle, so it stays ahead of the ACS,
+which writes at most a step a cycle. How the blocks are shared is given in
+"Rules settled by the second review".
 
 The register file keeps a staging set and one set for each cell bank. A
 commit binds the staging set to the bank that the next frame start opens, the
@@ -375,19 +382,21 @@ the clock tree and repair, they take
 so both together take 3.47 mm2. At 53% utilization the core would be
 3.47 / 0.53 = 6.55 mm2, a square of about 2,560 um. Utilization counts the
 standard cells of both levels and the SRAMs over the core, with fill and
-decap excluded. The synthesized design has about 48,700 cells and 9,802
+decap excluded. The synthesized design has about 53,300 cells and 10,600
 flops, far more than this estimate, and the first chip built on a 2,560 um
-core measured 3.86 mm2 of cells and SRAMs, 59.0% of that core. The core is
+core measured 3.86 mm2 of cells and SRAMs, 59.0% of that core. The core was
 therefore sized from the measured area: 3.86 / 0.53 = 7.28 mm2, a square of
-2,700 um. Its height is a whole number of 3.78 um rows, 714 rows or
-2,698.92 um, so it is square to within 1.08 um.
+2,700 um. The 176-step look-ahead then added about 44,000 um2 to each
+engine, 3.95 mm2 in all, and the core grew by ten rows, half the strap
+pitch, to 2,737.8 um. Its height is a whole number of 3.78 um rows, 724 rows
+or 2,736.72 um, so it is square to within 1.08 um.
 
 Each side of the die adds a 40 um gap for the core ring, the 180 um pad
 cell, the 70 um bond pad and about 70 um for the seal ring and its spacing,
-which makes the die about 2,700 + 2 x 360 = 3,420 um square. The core's
+which makes the die about 2,738 + 2 x 360 = 3,458 um square. The core's
 bottom edge must lie on a row line, and the first one above the 360 um
-margin is at 362.88 um, so the core's top edge is at 3,061.80 um and the
-die is 3,422 um square. That leaves 40 to 43 um on every side. The longest pad
+margin is at 362.88 um, so the core's top edge is at 3,099.60 um and the
+die is 3,460 um square. That leaves 40 to 43 um on every side. The longest pad
 row, 26 pads of 80 um on the west side (2,080 um), fits easily between the
 180 um corners, so the ring is core-limited.
 
@@ -431,42 +440,44 @@ engine" in ``runs/`` gives the steps and their global-route figures.
 
 SRAM pins lie along one long edge, so the memories are placed in pairs with
 their pins facing a shared channel that holds their read flops. The three
-column widths, 784.48 + 784.48 + 900 = 2,469 um of the 2,700 um core, leave
-about 230 um for the halos and channels between the columns, and the chip
-floorplan checks them against the real macro sizes. The gap between the
-SRAM columns keeps 41 um and carries wires alone. The other 190 um lie
+column widths, 784.48 + 784.48 + 900 = 2,469 um of the 2,737.8 um core,
+leave about 269 um for the halos and channels between the columns, and the
+chip floorplan checks them against the real macro sizes. The gap between the
+SRAM columns keeps 41 um and carries wires alone. The other 228 um lie
 before the engines, where the logic at their ports can sit. The two engines are
 stacked in the middle of the east column with a 60 um channel between them,
-which takes 2 x 1,100 + 60 = 2,260 um of the 2,699 um core height. The
-channel and the 219 um left above and below the stack carry the ``out_*``
+which takes 2 x 1,180 + 60 = 2,420 um of the 2,736.72 um core height. The
+channel and the 158 um left above and below the stack carry the ``out_*``
 nets and the east supplies to the pads. Three engines would need
-3 x 1,100 + 2 x 60 = 3,420 um. Macros get halos, and channel mouths get soft
+3 x 1,180 + 2 x 60 = 3,660 um. Macros get halos, and channel mouths get soft
 blockages.
 
-An engine is 900 x 1100 um. Its two survivor memories lie along its north
+An engine is 900 x 1180 um. Its two survivor memories lie along its north
 and south edges with their pins facing the ACS array between them, which
-leaves 1,100 - 2 x 137 = 826 um of height for the logic. Its ports lie on its
+leaves 1,180 - 2 x 137 = 906 um of height for the logic. Its ports lie on its
 west edge, facing the metric and decision memories, with the control pins
 and ``clk`` in the middle of the edge.
 
 The plan gave the engine 900 x 700 um for 8,000 cells of 26 um2 at about
-50% density. The engine placement run (the record "Viterbi engine
-placement" in ``runs/``) places 25,474 cells of 390,123 um2, half of it in
-3,002 scan flops, in a core of 947,852 um2 of which the survivor memories
-take 192,533 um2. Its figures are these:
+50% density. With the 176-step look-ahead the engine places cells of
+431,902 um2, 3,401 of them scan flops, in a core of 1,017,693 um2 of which
+the survivor memories take 192,533 um2 (``make viterbi_engine-check-floorplan``
+in the ``make signoff`` run of the record "176-step look-ahead" in
+``runs/``). Its figures are these:
 
 ==================  =================================================  =====
 figure              arithmetic                                         value
 ==================  =================================================  =====
-cell density        390,123 / (947,852 - 192,533)                      51.7%
-utilization         (390,123 + 192,533) / 947,852                      61.5%
+cell density        431,902 / (1,017,693 - 192,533)                    52.3%
+utilization         (431,902 + 192,533) / 1,017,693                    61.4%
 ==================  =================================================  =====
 
 At 900 x 700 um global placement stopped at 111% utilization, and at
 900 x 1000 um the cell density was 57.0%, more than the 55% that leaves room
-for the clock tree and hold repair in the wire-bound ACS array. The engine
-is therefore 1,100 um tall, and the run records in ``runs/`` give every step
-from 700 um on.
+for the clock tree and hold repair in the wire-bound ACS array. At
+900 x 1100 um the 128-step engine placed at 51.7% (the record "Viterbi
+engine placement" in ``runs/``), and the 176-step engine came to 57.2%
+there, so the engine is now 1,180 um tall.
 
 Power
 -----
@@ -519,14 +530,16 @@ Rules settled by the second review
 These rules are part of the design and are tested as such.
 
 Trace-back depth
-   A 64-step block is decided by trace-back from the best state 128 steps
-   beyond the block's last step. Two start-state arrays, started 64 steps
+   A 64-step block is decided by trace-back from the best state 176 steps
+   beyond the block's last step. Three start-state arrays, started 64 steps
    apart, provide the start states, and all four 64-step blocks of the
-   survivor memory are in use. When the ACS reaches the block that trace-back
-   is still reading, it stalls until trace-back has finished with that block.
-   Trace-back reads 58 words a block, so at one step a cycle the ACS never
-   has to stall. At rate 8/9 the rule still makes about 10% more bit errors
-   than a trace-back over the whole frame (DR-14 in the chapter "Design
+   survivor memory are in use. The ACS may write a step only while a credit
+   counter allows it. The counter starts at 256, loses a step for each step
+   issued, and gains one for each word that trace-back reads of a block
+   decided by a best state and six when that block's reads end, since its
+   six lowest words are never read. At one step a cycle the ACS never has
+   to stall. The rule makes as many bit errors as a trace-back over the
+   whole frame at rates 7/8 and 8/9 (DR-14 in the chapter "Design
    review").
 
 Output configuration
@@ -570,11 +583,8 @@ Known risks
   left to the placer.
 * The column widths leave little room for halos and channels. If the chip
   floorplan shows that it is too little, the core grows.
-* The design has about 48,700 cells against the 31,000 of the requirements,
+* The design has about 53,300 cells against the 31,000 of the requirements,
   so the core is sized from the measured area of the first chip build
   rather than from the estimate.
 * With two engines the worst-case frame period is about 143,700 cycles,
   10% under the limit, because engine 0 decodes two levels in series.
-* The 128-step look-ahead misses the model check's margin at rate 8/9, and
-  a longer look-ahead would need more survivor memory than the requirements
-  give (DR-14).

@@ -37,17 +37,19 @@ against the model. The benches read the cases and write no files.
 ``model/lookahead_study.py`` checks the trace-back rule (DR-14). It decodes
 100 noisy 4-QAM frames of 2,048 cells at each of the rates 7/8 and 8/9,
 with the same noise at both rates (a decoded bit error ratio near 1e-3 at
-rate 8/9), and traces every frame back three ways: with the 128-step rule, with a 64-step one and
-over the whole frame. It fails when the 128-step rule makes more than
-1.05 times the errors of the full trace-back plus 5. ``make model`` runs it
-in about a minute, and it fails at rate 8/9.
+rate 8/9), and traces every frame back four ways: with the engine's
+176-step rule, with the earlier 128-step and 64-step rules, and over the
+whole frame. It fails when the 176-step rule makes more than 1.05 times the
+errors of the full trace-back plus 5. It runs in ``make model`` and in CI,
+in about 20 s. With the model's look-ahead set back to 128 steps it failed
+at rate 8/9, which is the figure in the right-hand columns.
 
-=====  =========  ===============  ========  =======  =====  ======
-rate   bits       full trace-back  128-step  64-step  limit  result
-=====  =========  ===============  ========  =======  =====  ======
-7/8    357,000    61               61        195      69     pass
-8/9    362,400    414              457       814      440    fail
-=====  =========  ===============  ========  =======  =====  ======
+=====  =========  ===============  ========  ========  =======  =====  ======
+rate   bits       full trace-back  176-step  128-step  64-step  limit  result
+=====  =========  ===============  ========  ========  =======  =====  ======
+7/8    357,000    61               61        61        195      69     pass
+8/9    362,400    414              414       457       814      440    pass
+=====  =========  ===============  ========  ========  =======  =====  ======
 
 Engine bench
 ------------
@@ -237,21 +239,26 @@ pins.
 ==============================  ======================  ======================  =========
 figure                          engine bench            chip bench              bar
 ==============================  ======================  ======================  =========
-lines covered                   100% (615 of 615)       99.5% (1,679 of 1,688)  90%
-branches covered                99.6% (262 of 263)      99.2% (727 of 733)      90%
-mutants caught                  27 of 30                26 of 30                26 of 30
+lines covered                   100% (626 of 626)       99.5% (1,690 of 1,699)  90%
+branches covered                99.6% (261 of 262)      99.2% (726 of 732)      90%
+mutants caught                  27 of 30                27 of 30                26 of 30
 control-logic mutants caught    20 of 20                18 of 20                14 of 20
 ==============================  ======================  ======================  =========
 
 The engine's one missed branch is the test-mode bypass of the datapath's
 reset synchronizer, which the bench never drives. Its three surviving
-mutants (a lost reset of ``branch_last`` and of the ACS decisions, and the
-synchronizer's first stage stuck at 1) change no output. The chip bench
-meets the bar for all mutants exactly. Of its control-logic mutants the
+mutants change no output: a lost reset of the ACS decisions, the
+synchronizer's first stage stuck at 1, and a trace-forward start flag that
+is lost only on its way into the best-state search. That search is read
+only in sample cycles, at step 47 of a block, and a start flag is high only
+at step 1, so the two never meet (read from the RTL of the step control
+and the best-state search). The chip bench
+catches 27 of its 30 mutants, one more than the bar, and the command proves
+one more equivalent. Of its control-logic mutants the
 design's own bench catches 17 and the gating bench one more, an idle engine
 left clocked, which ``parts`` catches with an engine's gate open between
-frames. The six survivors change no byte at the chip's pins: a register
-loaded before every use loses its reset (three mutants), an engine's
+frames. The five survivors change no byte at the chip's pins: a register
+loaded before every use loses its reset (two mutants), an engine's
 survivor write address follows its step count during a restart or abort,
 when the write enable is low, so that only an idle RAM's pins change (read
 from the RTL of the step control and the survivor memory), the engine

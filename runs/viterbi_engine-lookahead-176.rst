@@ -1,0 +1,78 @@
+176-step look-ahead
+===================
+
+The model's look-ahead check (DR-14) failed at rate 8/9. Blocks decided
+from the best state 128 steps beyond their end made 457 bit errors in
+362,400 bits, where a trace-back over the whole frame makes 414 and the
+check allows 1.05 x 414 + 5 = 440. This record covers the RTL change that
+closes it and the two levels' flows and sign-off runs on the changed RTL.
+
+Cause
+-----
+
+A sweep of the model's trace-back over the check's frames gave these
+errors at rate 8/9, with 61 at rate 7/8 for every look-ahead::
+
+    look-ahead   128   144   160   176   191   full
+    errors       457   445   445   414   414   414
+
+The 128-step rule kept four 64-step blocks in the survivor memory, and
+trace-back had to finish a block before the ACS wrote the next pass over
+its words, because both walked the words upwards while trace-back reads a
+block downwards. A longer look-ahead therefore seemed to need a fifth block.
+
+Fix
+---
+
+Each pass through the survivor memory now writes its blocks in the
+direction opposite to the pass before (bit 8 of the step count inverts the
+word address within the block). Block b + 4 then overwrites block b's words
+in the order in which trace-back reads them, and trace-back may read block
+b until step 64b + 255. The best state after step 64b + 239 decides block
+b, 176 steps beyond its end. Three start-state arrays, each started at the
+end of every third block, cover the 176 steps. The ACS credit now gains a
+step for every word that trace-back reads and six when a block's reads end,
+in place of 64 at the end of a block. The model's look-ahead is 176 steps.
+
+The change cost area. The engine maps to 19,970 cells in the Yosys mapping
+of the specification's "Units" (17,627 before), and the flow's synthesis
+gives 23,758 cells, buffers and ties aside, against the sign-off bar of
+24,000. The placed cells grew from 390,123 to 432,047 um2, 57.2% cell
+density on the 900 x 1,100 um engine, so the engine grew to 900 x 1,180 um
+(52.3%). The chip's utilization by the plan's count would then have been
+about 54.2%, so its core grew by ten rows, half the strap pitch, to
+2,737.8 um, in a 3,460 um die.
+
+The first routed engine missed setup at the slow corner by 0.270 ns, on the
+branch-metric registers' broadcast to the ACS array::
+
+    Startpoint: u_branch_metric.branch_metrics[13]$_DFFE_PN0N_
+    Endpoint: u_acs_array.g_state[52].u_acs.metric[7]$_DFF_PN0_
+         4    0.150    0.776    0.881    2.957 v u_branch_metric.branch_metrics[13]$_DFFE_PN0N_/Q (sg13g2_sdfrbpq_1)
+         2    0.121    0.773    0.807    4.974 ^ _25271_/Y (sg13g2_inv_1)
+                                        -0.270   slack (VIOLATED)
+
+The ECO stage's repair had stopped at +0.087 ns on its global-route
+estimate of those nets. It now repairs to a margin of 0.5 ns, changes 134
+cells, and the final database has +0.061 ns.
+
+Results
+-------
+
+Figures from ``make signoff SIGNOFF_RECORD=--record`` on a build folder
+that started empty, with the engine's ECO stage and the chip's flow
+rerun after the change of margin.
+
+==================================  ================  ================
+figure                              128-step engine   176-step engine
+==================================  ================  ================
+look-ahead check, rate 8/9 errors   457 (fail)        414 (pass)
+engine size                         900 x 1,100 um    900 x 1,180 um
+engine cells, sign-off size check   21,870            23,758
+engine scan chains                  375 to 376        425 to 426
+engine setup, slow                  +0.036 ns         +0.061 ns
+engine hold, fast                   +0.052 ns         +0.048 ns
+engine power and IR drop (VDD)      51.8 mW, 0.040%   54.8 mW, 0.041%
+engine bench cycles                 14,842            14,890
+engine verdict                      SIGNOFF PASS      SIGNOFF PASS
+==================================  ================  ================
