@@ -294,6 +294,66 @@ proc buffer_slow_gates_on_paths {margin delay_limit buffer prefix} {
     puts $::changes "$count slow gates buffered above $delay_limit ns"
 }
 
+# A buffer at the far loads of a slow net
+# A strong buffer beside the driver does not help a net whose loads lie far
+# down a long wire. The loads farther from the driver than the given
+# distance get a buffer of their own at their centre, fed by the long wire.
+proc buffer_far_loads {limit distance buffer report_name prefix} {
+    set report [file join $::report_dir $report_name]
+    report_check_types -violators -max_slew > $report
+    set nets {}
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name slew]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$slew <= $limit || $pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    close $file
+
+    set count 0
+    foreach name [dict keys $nets] {
+        set net [dict get $nets $name]
+        if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+            set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+            if {$length > $distance} {
+                lappend far $load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set location [list [expr {$sum_x / [llength $far] / 1000.0}] [expr {$sum_y / [llength $far] / 1000.0}]]
+        insert_buffer -buffer_cell $buffer -net $name -load_pins $far -location $location \
+            -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
+        puts $::changes "far loads of $name: [llength $far] pins buffered at $location"
+        incr count
+    }
+    puts $::changes "$count nets with far loads buffered above $limit ns"
+}
+
+
 # Antenna rounds, fill, the database and its extraction
 # Every round of the stage reroutes nets, which can break the rule anew, so
 # diodes come last, one round each until none is needed.

@@ -46,6 +46,12 @@ buffer_far_clock_sinks 0.165 sg13g2_buf_8 eco_limit_sink {clk link_clk}
 # Slow gates on the worst paths
 buffer_slow_gates_on_paths 0.1 0.8 sg13g2_buf_4 eco_limit_gate
 
+# Far loads of slow nets
+# On the 3,460 um die two decision_data nets ran about 800 um from the
+# second stage's buffer beside their SRAM read flops to the demapper's
+# gates, at 3.2 ns of slew against sign-off's 2.5 ns.
+buffer_far_loads 2.0 300.0 sg13g2_buf_4 14_eco_limits_far_loads.txt eco_limit_far
+
 # Setup, then hold at the few short endpoints
 # Setup is repaired to a margin of 0.1 ns, since rerouting the changed nets
 # took up to 24 ps back on the 2,700 um core. No hold repair over the whole
