@@ -7,18 +7,22 @@ now in the design and the run that covers it. DR-14 to DR-17 come from a
 second review of the changed plan. Every run of the engine bench and the
 chip bench passes in CI, so the rows that a bench run covers are closed. A
 row whose run belongs to a later stage (sign-off timing, the chip's
-floorplan check) stays open until that stage passes, and so does DR-14,
-whose model check still fails at rate 8/9. The sign-off runs are recorded
+floorplan check) stays open until that stage passes. DR-14 is closed by
+the 176-step look-ahead, whose model check passes. The sign-off runs are recorded
 in ``runs/``: "Viterbi engine sign-off", "Chip back end and first sign-off
 run", "Chip second pass: routing to convergence, ECO and sign-off", "Chip
 second ECO stage: SRAM pins, clock sinks, hold and shorts", "Chip third ECO
 stage: SRAM pins, clock sinks and hold near their limits" and "Chip core
 sized for 53% utilization". The chip's sign-off timing after its ECO meets
 every output budget in every mode, which closes DR-10, DR-11 and DR-13.
-``make signoff`` at commit da90862, on a build folder that started empty,
-rebuilt both levels of the 3,422 um die exactly. There the engine ended
+``make signoff`` at commit dbc7d0d, on a build folder that started empty
+at commit 34e0c5b and followed the commits after it, built both levels of the 176-step design, with the 900 x 1,180 um engine
+and the 3,460 um die (record "176-step look-ahead"). There the engine ended
 SIGNOFF PASS, and the chip passed every sign-off group but routing, whose
-count of the bond pads' ports above Metal5 stands as the command's item.
+count of the bond pads' ports above Metal5 stands as the command's item. The
+figures in the rows below come from the runs that they name, most of them
+on the 128-step design, and the run at commit dbc7d0d passed the same
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +178,8 @@ count of the bond pads' ports above Metal5 stands as the command's item.
      - medium
      - A 2,900 um die leaves 10 um between core and pads, less than the
        16.5 um that the core ring needs.
-     - The die is sized with at least 40 um on each side, 3,422 um with the
-       2,700 um core that the measured cell area needs.
+     - The die is sized with at least 40 um on each side, 3,460 um with the
+       2,737.8 um core that the measured cell area needs.
      - floorplan target script (core ring inside the pads)
      - closed: the die check of ``make check-targets`` passes on the final
        chip (40.0 um at the least)

@@ -215,10 +215,10 @@ always offering cells (see "Verification plan").
 
 The sweep takes 8,192 x 2 = 16,384 cycles.
 
-An engine takes its level's trellis steps plus 272 cycles from
+An engine takes its level's trellis steps plus 320 cycles from
 ``ctl_start`` to ``ctl_done``. The engine bench's ``workload`` run decodes
-14,570 steps at rate 8/9, the highest DRM rate, in 14,842 cycles, and its
-``rate14`` run decodes 4,096 steps at rate 1/4 in 4,368. Because trace-back
+14,570 steps at rate 8/9, the highest DRM rate, in 14,890 cycles, and its
+``rate14`` run decodes 4,096 steps at rate 1/4 in 4,416. Because trace-back
 reads only 58 survivor words for a 64-step block, the ACS never waits for
 it, and the plan's estimate of about 1,000 stall cycles and an 870-cycle
 tail does not apply.
@@ -236,28 +236,28 @@ are at rate 8/9.
 step                       arithmetic                   cycles
 =========================  ===========================  =================
 sweep                      8,192 x 2                    16,384
-decode, levels 0 and 2     2 x 14,842                   29,684
-three passes               3 x (16,384 + 29,684)        138,204
+decode, levels 0 and 2     2 x 14,890                   29,780
+three passes               3 x (16,384 + 29,780)        138,492
 output beyond the sweep    21,850 - 16,384              5,466
-frame period               138,204 + 5,466              about 143,700
+frame period               138,492 + 5,466              about 144,000
 =========================  ===========================  =================
 
 This estimate leaves 10% of margin to the limit of 160,000 cycles.
 
 The chip bench's ``workload`` run decodes 64-QAM frames whose levels are at
 rates 2/3, 4/5 and 8/9, with 10,920, 13,102 and 14,558 trellis steps, and
-measures a frame period (``FIGURE frame_cycles``) of 130,156 cycles. The
+measures a frame period (``FIGURE frame_cycles``) of 130,444 cycles. The
 same arithmetic predicts it closely.
 
 =========================  ====================================  =======
 step                       arithmetic                            cycles
 =========================  ====================================  =======
 sweep                      8,192 x 2                             16,384
-decode, levels 0 and 2     (10,920 + 272) + (14,558 + 272)       26,022
-three passes               3 x (16,384 + 26,022)                 127,218
+decode, levels 0 and 2     (10,920 + 320) + (14,558 + 320)       26,118
+three passes               3 x (16,384 + 26,118)                 127,506
 output beyond the sweep    38,562 bits in 4,821 bytes,           2,900
                            4,821 x 4 - 16,384
-frame period               127,218 + 2,900                       130,118
+frame period               127,506 + 2,900                       130,406
 =========================  ====================================  =======
 
 The measured period is 38 cycles longer, a small overhead between the
@@ -568,6 +568,11 @@ from a report, a design review row or a failing test, and its commit names
 that reason. Benches, constraints, flow scripts and documents are not
 frozen.
 
+One change followed the freeze. Commit 34e0c5b gave the engine its
+176-step look-ahead, three start-state arrays and the alternating survivor
+write direction, because the model's look-ahead check failed at rate 8/9
+(DR-14, 457 bit errors against a margin of 440).
+
 Known risks
 -----------
 
@@ -586,5 +591,5 @@ Known risks
 * The design has about 53,300 cells against the 31,000 of the requirements,
   so the core is sized from the measured area of the first chip build
   rather than from the estimate.
-* With two engines the worst-case frame period is about 143,700 cycles,
+* With two engines the worst-case frame period is about 144,000 cycles,
   10% under the limit, because engine 0 decodes two levels in series.

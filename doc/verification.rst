@@ -92,8 +92,8 @@ run               what it checks
                   then ``mbist_start`` in the first cycle after another reset
 ================  ===========================================================================
 
-All twelve runs pass in CI. The ``workload`` run takes 14,842 cycles and
-the ``rate14`` run 4,368, the steps plus 272 cycles in both, which the
+All twelve runs pass in CI. The ``workload`` run takes 14,890 cycles and
+the ``rate14`` run 4,416, the steps plus 320 cycles in both, which the
 chapter "Erdenet-MLC specification" uses for its cycle budget.
 
 Chip bench
@@ -273,9 +273,10 @@ Gate-level simulation
 
 The command repeats every bench run on the synthesized and on the final
 netlist of each level, from three random starts and from all ones. In the
-sign-off runs of ``make signoff`` at commit da90862 the check passed all 24
-of its items at both levels, on the engine's netlists and on the chip's of
-the 3,422 um die.
+sign-off runs of ``make signoff`` at commit dbc7d0d the check passed all 24
+of its items at both levels, on the netlists of the 176-step engine and on
+the chip's of the 3,460 um die, as it had at commit da90862 on the 128-step
+design.
 
 In the chip's runs each engine is its routed gate netlist, named as the
 engine's model in the chip's sign-off configuration. The command clears a

@@ -55,3 +55,9 @@ erdenet_chip,signoff,make signoff at da90862 from an empty build folder; whole r
 viterbi_engine,signoff,make signoff at da90862 from an empty build folder; whole run,0.036,0.000,0.052,,0,,66.4,SIGNOFF PASS 29 passed; record 15 of 15; func and mbist +0.906 capture +0.036 shift +12.152 at slow; IR 0.040% at 51.8 mW
 erdenet_chip,signoff,make signoff at a1d804f on the da90862 build folder; flow stages up to date,0.236,0.000,0.011,,0,511230,52.9,SIGNOFF OPEN 30 passed; open: routing top_layer tool row (also alone with signoff 1.6d); first whole run with the clock gating extra bench: control mutants 18 of 20; DRC 3 of 3 in 2437 s; LVS 26 of 26; IR 0.75% at 154.9 mW; every target passes; every planted fault caught; signoff-verdicts fails on the chip's OPEN
 viterbi_engine,signoff,make signoff at a1d804f on the da90862 build folder; flow stages up to date,0.036,0.000,0.052,,0,,66.4,SIGNOFF PASS 29 passed; figures equal to the da90862 run
+viterbi_engine,6_detail_place,34e0c5b 176-step look-ahead; 900x1100,0.764,0.000,-0.093,,,624580,65.9,cell density 57.2% over the 55% bound; engine grows to 900x1180
+viterbi_engine,6_detail_place,27e7f7a 176-step look-ahead; 900x1180,0.491,0.000,-0.077,,,624435,61.4,capture worst +0.075; cell density 52.3%; chains 425 to 426
+viterbi_engine,12_eco,27e7f7a 900x1180; ECO setup margin 0.0,-0.270,-0.602,0.051,,,,,branch_metrics[13] to g_state[52] metric[7]; repair stopped at +0.087 on its global-route estimate
+viterbi_engine,signoff,69e716a 900x1180; ECO setup margin 0.5; whole run with --record,0.061,0.000,0.048,,0,,66.3,SIGNOFF PASS 28 passed (record not applicable in the --record run); 134 ECO cells; cells 23758 of 24000; IR 0.041% at 54.8 mW
+erdenet_chip,signoff,69e716a 3460 um die; 176-step engine; whole run with --record,0.349,0.000,0.012,,0,522094,52.8,SIGNOFF FAIL 28 passed; failed electrical: slew 3.214 ns at _26836_/A1 against 2.507 on decision_data[60] and [43]; open: routing top_layer tool row; DRC 3 of 3 in 2453 s; LVS 26 of 26; IR 1.055% at 162.3 mW; every target passes
+erdenet_chip,signoff,dbc7d0d 3460 um die; far-load buffers in the third ECO; whole run with --record,0.350,0.000,0.009,,0,522157,52.8,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; electrical 46 of 46; DRC 3 of 3; LVS 26 of 26; IR 1.055% at 162.2 mW; engine SIGNOFF PASS 28 passed; every target passes; every planted fault caught

@@ -56,12 +56,24 @@ The ECO stage's repair had stopped at +0.087 ns on its global-route
 estimate of those nets. It now repairs to a margin of 0.5 ns, changes 134
 cells, and the final database has +0.061 ns.
 
+The first sign-off run of the chip on the new die, at commit 69e716a,
+passed DRC (3 of 3) and LVS (26 of 26) but failed electrical on slew::
+
+    fail slew/func/slow_1p08V_125C: 8 pins over; worst _26836_/A1 3.214 ns (at most 2.507), _20300_/D 3.213 ns (at most 2.507)
+
+Two ``decision_data`` nets, 60 and 43, ran about 800 um from the buffer
+that the second ECO stage had put beside their SRAM read flops down to the
+demapper's gates. A buffer beside the driver cannot help such a net, so the
+third ECO stage now puts a buffer at the centre of the loads that lie more
+than 300 um from the driver, on every net above 2.0 ns of slew.
+
 Results
 -------
 
-Figures from ``make signoff SIGNOFF_RECORD=--record`` on a build folder
-that started empty, with the engine's ECO stage and the chip's flow
-rerun after the change of margin.
+Figures of the 176-step design from ``make signoff SIGNOFF_RECORD=--record``
+at commit dbc7d0d, on a build folder that started empty at commit 34e0c5b
+and redid each stage whose inputs the later commits changed. Figures of the
+128-step design are those of ``make signoff`` at commit da90862.
 
 ==================================  ================  ================
 figure                              128-step engine   176-step engine
@@ -75,4 +87,21 @@ engine hold, fast                   +0.052 ns         +0.048 ns
 engine power and IR drop (VDD)      51.8 mW, 0.040%   54.8 mW, 0.041%
 engine bench cycles                 14,842            14,890
 engine verdict                      SIGNOFF PASS      SIGNOFF PASS
+chip die                            3,422 um          3,460 um
+chip utilization, plan's count      52.9%             52.8%
+chip chains                         1,220 to 1,221    1,319 to 1,321
+chip setup, slow                    +0.236 ns         +0.350 ns
+chip hold, fast (func removal)      +0.011 ns         +0.009 ns
+chip power and IR drop (VDD)        154.9 mW, 0.75%   162.2 mW, 1.055%
+IR drop, both levels at 1.25 x      0.983%            1.370%
+frame cycles, chip workload         130,156           130,444
+chip DRC, LVS                       3 of 3, 26 of 26  3 of 3, 26 of 26
+chip verdict                        SIGNOFF OPEN      SIGNOFF OPEN
 ==================================  ================  ================
+
+Both chips stay open only on the routing check's tool row for the bond
+pads' ports. The chip's IR drop now takes 1.055% of its 1.1% share, the
+engine's cells at the size check stand 242 below their bar of 24,000, and
+the fast-corner removal margin at the output stream's flops fell to
++0.009 ns. The strict antenna deck of the run record "Antenna ratios
+without diffusion credit" was not run on this build.

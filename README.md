@@ -12,10 +12,9 @@ units and the SRAMs.
 
 ![Chip after its ECO](runs/pictures/erdenet_chip_final.png)
 
-The chip's final database after its three ECO stages, 3,422 um square,
+The chip's final database after its three ECO stages, 3,460 um square,
 drawn by the level's picture.tcl from the build that `make signoff` made at
-commit da90862 (the same picture, byte for byte, as from the build of
-commit 898f505): cell SRAMs
+commit dbc7d0d: cell SRAMs
 in the west column with bank A's pin channel level with the decision
 SRAMs', metric and decision SRAMs around the chip logic in the middle, the
 two engines east, and the 67-pad ring. Signal nets are hidden. The placed
@@ -28,77 +27,73 @@ picture.tcl.
 
 ## Targets and measured figures
 
-Both levels' figures come from `make signoff` at commit da90862 on a build
-folder that started empty: the engine's and the chip's flows to GDS, the
-sign-off command on each level, and the project's checks. The engine ended
-SIGNOFF PASS and the chip SIGNOFF OPEN, with every figure equal to that of
-the earlier build of commit 898f505, whose chip run was recorded with
-`--record`. `make signoff` at commit a1d804f, on that build folder with
-every flow stage up to date, repeated both sign-off runs and the project's
-checks with the same figures, and was the first whole run with the chip's
-clock gating bench. The chip is the 2,700 um core in a 3,422 um die of the run
-record "Chip core sized for 53% utilization". The 2,560 um core of commit
-fd97bb3 ended SIGNOFF OPEN on the same routing tool row, with the figures
-of the record "Chip third ECO stage: SRAM pins, clock sinks and hold near
-their limits". Earlier chip figures are in the records of the second ECO
-stage, the second pass and the first sign-off run.
+Both levels' figures come from `make signoff SIGNOFF_RECORD=--record` at
+commit dbc7d0d on a build folder that started empty at commit 34e0c5b and
+followed the commits after it: the engine's and the chip's flows to GDS,
+the sign-off command on each level, and the project's checks. The engine
+ended SIGNOFF PASS and the chip SIGNOFF OPEN. This is the design with the
+176-step look-ahead, the 900 x 1,180 um engine and the 2,737.8 um core in a
+3,460 um die (run record "176-step look-ahead"). The 128-step design of
+commit efdfc37, with a 2,700 um core, ended the same way, and its figures
+are in the run records and in runs/runs.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.906 ns at slow in func and mbist, +0.036 ns in capture, +12.152 ns in shift, TNS 0; chip: setup +0.236 ns at slow in func, capture, mbist and jtag, +1.495 ns in shift, +3.513 ns at typical, TNS 0 | sign-off slack |
-| hold | no negative slack at any corner | engine +0.052 ns at fast; chip +0.074 ns at slow, +0.079 ns at typical and +0.011 ns at fast (func; +0.038 ns in the other modes) | sign-off slack |
-| frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,156 (two engines) | chip bench, `+test=workload` |
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.061 ns at slow in func, capture and mbist, +13.444 ns in shift, TNS 0; chip: setup +0.350 ns at slow in func, capture, mbist and jtag, +2.553 ns in shift, +3.106 ns at typical, TNS 0 | sign-off slack |
+| hold | no negative slack at any corner | engine +0.048 ns at fast; chip +0.132 ns at slow, +0.084 ns at typical and +0.009 ns at fast (func; +0.048 ns in the other modes) | sign-off slack |
+| frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,444 (two engines) | chip bench, `+test=workload` |
 | memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's final netlist | chip bench `+test=bist`, `make check-bist-cycles` |
-| utilization | square core, 53% | engine 66.4%; chip 52.9% by the plan's count (die 3,422 um, core 2,700.00 x 2,698.92 um, 1.08 um from square, 40.0 to 42.9 um from the pads) | `make check-targets` |
-| cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 17,708, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
-| scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 375 to 376 flops; chip 8 chains of 1,220 to 1,221 flops, 2 lockup latches each; flush and DR-8 reset patterns pass on both final netlists | `make check-scan-*`, `make check-targets` |
-| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.320 to 1.918 ns at slow; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
-| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.040% at 51.8 mW; chip 0.75% at 154.9 mW; both together 0.983% (VDD) at 1.25 times the power | sign-off `ir`, `make check-targets` |
-| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 29 passed (DRC 0, LVS pass); chip SIGNOFF OPEN, 30 passed (DRC 3 of 3, LVS 26 of 26), open only on the routing check's top_layer tool row | `make signoff`, signoff/pending |
+| utilization | square core, 53% | engine 66.3%; chip 52.8% by the plan's count (die 3,460 um, core 2,737.44 x 2,736.72 um, 0.72 um from square, 40.0 to 42.9 um from the pads) | `make check-targets` |
+| cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 19,970, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
+| scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 425 to 426 flops; chip 8 chains of 1,319 to 1,321 flops, 2 lockup latches each; flush and DR-8 reset patterns pass on both final netlists | `make check-scan-*`, `make check-targets` |
+| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.231 to 1.832 ns at slow; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
+| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.041% at 54.8 mW; chip 1.055% at 162.2 mW; both together 1.370% (VDD) at 1.25 times the power | sign-off `ir`, `make check-targets` |
+| DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 28 passed (DRC 0, LVS pass); chip SIGNOFF OPEN, 29 passed (DRC 3 of 3, LVS 26 of 26), open only on the routing check's top_layer tool row; the record check had nothing to compare in these `--record` runs | `make signoff`, signoff/pending |
 
 ## Project checks
 
-The project's checks ran in `make signoff` at commit da90862 on both
-levels' final databases and netlists. Flat timing passes in every mode (setup +0.186 ns at
-slow, hold +0.011 ns at fast), and so do both scan checks (chip chains of
-1,220 to 1,221 flops, 16 lockup latches), both four-state checks (RTL and
-netlist) and the BIST cycle check (10,336 cycles). The target check passes
-every target: utilization (52.9%), the square core (1.08 um), the die
-(40.0 um at the least from core to pads), pads, chains, signal layers,
-IR-drop shares (0.983% at 1.25 times the power) and link_clk insertion
-(1.918 ns at most). Every planted fault of the checks was caught in the
-same run.
+The project's checks ran in the same `make signoff` on both levels' final
+databases and netlists. Flat timing passes in every mode (setup +0.060 ns
+at slow, hold +0.013 ns at fast), and so do both scan checks (chip chains
+of 1,319 to 1,321 flops, 16 lockup latches), both four-state checks (RTL
+and netlist) and the BIST cycle check (10,336 cycles). The target check
+passes every target: utilization (52.8%), the square core (0.72 um), the
+die (40.0 um at the least from core to pads), pads, chains, signal layers,
+IR-drop shares (1.370% at 1.25 times the power) and link_clk insertion
+(1.832 ns at most). Every planted fault of the checks was caught in the
+same run. The model's look-ahead check passes at both rates (414 bit errors
+at rate 8/9, as many as full trace-back) and runs in CI.
 
 The kit's antenna deck and a stricter copy of it, which gives a gate no
 credit for diffusion that only a higher metal joins, were run once on the
-final GDS of both levels (run record "Antenna ratios without diffusion
-credit"). The kit's deck marks nothing. The strict copy marks one net in the
-engine at a ratio of 208 and one in the chip at 203, against 200, and no
-net across an engine's edge.
+final GDS of both levels of the 128-step design (run record "Antenna ratios
+without diffusion credit"), and not on this build. The kit's deck marked
+nothing. The strict copy marked one net in the engine at a ratio of 208 and
+one in the chip at 203, against 200, and no net across an engine's edge.
 
 ## Closed and open
 
 Closed: the specification and interface, the bit-exact model and its
-cases, the frozen RTL at both levels with `NUM_ENGINES` = 2, both benches
-in CI with coverage (engine 100% of lines and 99.6% of branches, chip
-99.5% and 99.2%) and a second chip bench that checks the engines' clock
-gating, the engine signed off on its routed and filled GDS, the
-chip's constraints for every mode with its crossings listed, and the
-project's own netlist checks (scan shift with DR-8 patterns, four-state
-reset, BIST cycles) on both final netlists. On the chip, every sign-off
-group passes but routing: timing at every corner and in every mode, port
-budgets, electrical limits, clocks, placement, grid, macros, power, IR
-drop, antennas, DRC and LVS. Utilization, the square core and the die gap
-meet their targets.
+cases, the RTL at both levels with `NUM_ENGINES` = 2, both benches in CI
+with coverage (engine 100% of lines and 99.6% of branches, chip 99.5% and
+99.2%) and a second chip bench that checks the engines' clock gating, the
+trace-back rule's look-ahead check (DR-14), the engine signed off on its
+routed and filled GDS, the chip's constraints for every mode with its
+crossings listed, and the project's own netlist checks (scan shift with
+DR-8 patterns, four-state reset, BIST cycles) on both final netlists. On
+the chip, every sign-off group passes but routing: timing at every corner
+and in every mode, port budgets, electrical limits, clocks, placement,
+grid, macros, power, IR drop, antennas, DRC and LVS. Utilization, the
+square core and the die gap meet their targets.
 
 Open: the routing check's count of the bond pads' ports as nets above
 Metal5 stands as the command's item, with the target check of signal wiring
 in its place, so the chip ends SIGNOFF OPEN and is not signed off. Also
-open: the look-ahead check at rate 8/9 (457 bit errors against 414 for full
-trace-back, over its margin of 440, in signoff/pending) and the cell count
-(about 48,700 against 31,000). Hold at the fast corner in func mode is
-thin at +0.011 ns, on the removal check of the decode reset at the output
-stream's flops, which run on the divided output clock.
+open: the cell count (about 53,300 against 31,000), with the engine's
+23,758 cells at the sign-off size check close to its bar of 24,000. Hold at
+the fast corner in func mode is thin at +0.009 ns, on the removal check of
+the decode reset at the output stream's flops, which run on the divided
+output clock. The chip's IR drop is 1.055% against its share of 1.1%.
 
 ## RTL freeze
 
@@ -106,7 +101,9 @@ The RTL of both levels is frozen at commit f2d0b50, the last commit that
 changed `rtl/`, from which both levels were first taken through routing, GDS
 and sign-off. From then on a change to `rtl/` needs a reason from a report,
 a design review row or a failing test, named in its commit (the
-specification, "RTL freeze").
+specification, "RTL freeze"). One such change followed: commit 34e0c5b
+gave the engine the 176-step look-ahead, for the model's look-ahead check
+that failed at rate 8/9 (DR-14).
 
 ## Documents
 
@@ -130,15 +127,16 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage` at both levels, the mutants
-of both benches, the model's self-tests, the engine flow through placement
+of both benches, the model's self-tests and its look-ahead check, the engine flow through placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), the floorplan and scan target script with a
 planted-fault run that must fail, and `signoff run --early` at each level.
 The chip's early run judges its synthesized netlist against the placed
 engine's views, which CI builds, in a build folder of its own.
-`.ci/run` passed on a clean clone of commit 8849d01, started with an
-empty environment and an empty HOME, in 7 min 17 s (`ci: 8 passed, 0
-failed`), as it did on clean clones of commits 10c98d6 and 772f03a.
+`.ci/run` passed on a clean clone of commit 69e716a, started with an
+empty environment and an empty HOME, in 9 min 15 s (`ci: 8 passed, 0
+failed`), as it did on clean clones of commits 8849d01, 10c98d6 and
+772f03a.
 
 Other targets:
 
@@ -155,18 +153,17 @@ Other targets:
 | `make model` | the model's self-tests and the look-ahead check |
 
 `make signoff` ran at commit da90862 on a build folder that started
-empty, and rebuilt both levels and every result of the 3,422 um die of
-commit 898f505 exactly, in just under three hours: the engine's flow 54
-minutes, its sign-off 11, the chip's flow 70 and its sign-off 50, with the
-project's checks beside it. That run ended with the message that
-both levels were signed off, because the sign-off command exits 0 on SIGNOFF
-OPEN and the target read only its exit code. The target now reads each
-level's verdict from its report (`make signoff-verdicts`, the last of its
-steps), which passes only on SIGNOFF PASS. Run on that build folder, it
-reports the engine PASS and the chip OPEN and fails, so `make signoff`
-fails while the chip is open. At commit a1d804f, `make signoff` on the same
-build folder found every flow stage up to date, ran both sign-off runs and
-the project's checks in 48 minutes, and failed only on that step.
+empty in just under three hours: the engine's flow 54 minutes, its sign-off
+11, the chip's flow 70 and its sign-off 50, with the project's checks
+beside it. The target reads each level's verdict from its report (`make
+signoff-verdicts`, the last of its steps), which passes only on SIGNOFF
+PASS, so `make signoff` fails while the chip is open. After a change that
+moves the main figures, `make signoff SIGNOFF_RECORD=--record` renews
+runs/signoff.csv. In the run of the 176-step design the engine's detailed
+routing took 47 minutes, against 35 before, and the chip's flow 56. Its chip
+synthesis failed once in the first attempt, when the flow's memory report
+read a JSON file that was still being written, and passed when run again
+with nothing else changed.
 
 `build/` is a link made by hand to a folder outside the checkout and is never
 committed. Every stage reruns when the content of its inputs changes.
