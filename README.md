@@ -133,10 +133,10 @@ macros, unconnected supplies), the floorplan and scan target script with a
 planted-fault run that must fail, and `signoff run --early` at each level.
 The chip's early run judges its synthesized netlist against the placed
 engine's views, which CI builds, in a build folder of its own.
-`.ci/run` passed on a clean clone of commit 69e716a, started with an
-empty environment and an empty HOME, in 9 min 15 s (`ci: 8 passed, 0
-failed`), as it did on clean clones of commits 8849d01, 10c98d6 and
-772f03a.
+`.ci/run` passed on a clean clone of commit 2710541, started with an
+empty environment and an empty HOME, in 9 min 14 s (`ci: 8 passed, 0
+failed`), as it did on clean clones of commits 69e716a, 8849d01, 10c98d6
+and 772f03a.
 
 Other targets:
 
