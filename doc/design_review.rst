@@ -16,13 +16,13 @@ stage: SRAM pins, clock sinks and hold near their limits" and "Chip core
 sized for 53% utilization". The chip's sign-off timing after its ECO meets
 every output budget in every mode, which closes DR-10, DR-11 and DR-13.
 ``make signoff`` at commit dbc7d0d, on a build folder that started empty
-at commit 34e0c5b and followed the commits after it, built both levels of the 176-step design, with the 900 x 1,180 um engine
-and the 3,460 um die (record "176-step look-ahead"). There the engine ended
-SIGNOFF PASS, and the chip passed every sign-off group but routing, whose
-count of the bond pads' ports above Metal5 stands as the command's item. The
-figures in the rows below come from the runs that they name, most of them
-on the 128-step design, and the run at commit dbc7d0d passed the same
-checks.
+at commit 34e0c5b and followed the commits after it, built both levels of
+the 176-step design, with the 900 x 1,180 um engine and the 3,460 um die
+(record "176-step look-ahead"). There the engine ended SIGNOFF PASS, and
+the chip passed every sign-off group but routing, whose count of the bond
+pads' ports above Metal5 stands as the command's item. The sign-off and
+scan figures in rows DR-8, DR-10, DR-11 and DR-13 come from that run. Rows
+closed at global route or by a bench name their own run.
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +132,10 @@ checks.
        ``make check-scan-erdenet_chip``): all ones shifted into every chain,
        unloaded intact, then ``rst_n`` pulsed in test mode and every flop
        with a reset read back at its reset value
-     - closed on both final netlists: the engine's (2,938 flops reset,
-       none cleared while shifting) and the chip's after its second ECO
-       stage (7,750 flops reset), in the ``make signoff`` run of the record
-       "Chip second ECO stage: SRAM pins, clock sinks, hold and shorts"
+     - closed on both final netlists in the ``make signoff`` run at
+       commit dbc7d0d: the engine's (3,337 flops reset, none cleared while
+       shifting) and the chip's with both engines inside (8,548 flops
+       reset)
    * - DR-9
      - high
      - An engine of 720 x 700 um with 192,500 um2 of survivor memory puts
@@ -158,9 +158,9 @@ checks.
        40% output delay, while pad, tree and latch take more than 4.2 ns.
      - Every chain ends on a rising-edge chip flop beside its ``out_data``
        pad, and latches sit only where a chip flop follows.
-     - shift-mode timing at sign-off, record "Chip second pass: routing to
-       convergence, ECO and sign-off": output setup +3.091 ns at slow and
-       output hold +3.103 ns at fast over the output pads in shift mode
+     - shift-mode timing in the sign-off run at commit dbc7d0d: output
+       setup at least +4.021 ns at slow and output hold at least +3.214 ns
+       at fast over every output pad in shift mode
      - closed at sign-off timing
    * - DR-11
      - high
@@ -169,10 +169,11 @@ checks.
      - The output port registers run on the divided clock, a generated clock
        on a gate after the divider flop, so the budget is 21.4 ns less the
        skew between the pads.
-     - func-mode timing at sign-off, same record: every output budget met
-       in func and capture, output hold +0.012 ns at fast at
-       ``out_frame_start``; and every chip bench run, which checks that
-       ``out_*`` change only just after a rising edge of ``out_clk``
+     - func-mode timing in the same run: every output budget met in func
+       and capture, output setup at least +4.299 ns at slow and output hold
+       at least +0.064 ns at fast (``out_data[4]``); and every chip bench
+       run, which checks that ``out_*`` change only just after a rising
+       edge of ``out_clk``
      - closed at sign-off timing
    * - DR-12
      - medium
@@ -191,8 +192,8 @@ checks.
      - The tester changes ``tdi`` and ``tms`` and strobes ``tdo`` by the
        falling edge, and every TAP budget counts from it, which gives
        ``tdo`` 55 ns. The test-mode note gives the strobe window.
-     - jtag-mode timing at sign-off, same record: ``tdo`` output hold
-       +2.417 ns at fast and every jtag output setup at least +4.319 ns at
+     - jtag-mode timing in the same run: ``tdo`` output hold +2.394 ns
+       at fast and every output setup in jtag mode at least +4.299 ns at
        slow; and chip bench ``jtag`` for the TAP's edges
      - closed at sign-off timing
    * - DR-14

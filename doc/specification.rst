@@ -499,10 +499,11 @@ Test
 
 Eight scan chains are ordered by placement. Each runs through chip flops
 and through segment i of every engine, and the engine segments are balanced
-to one flop, so the chain lengths stay within 1%. The synthesized design
-has 3,798 flops at the chip level and 3,002 in each engine, 9,802 in all, so
-a chain holds about 1,200 flops and 1% is about 12. The engine placement
-run stitches each engine into segments of 375 and 376 flops. The scan
+to one flop, so the chain lengths stay within 1%. The flow's synthesis
+gives 3,837 flops at the chip level and 3,401 in each engine. The 79 flops
+of the TAP stay off the chains, so the chains hold 10,560 flops, about
+1,320 each, and 1% is about 13. The engine placement run stitches each
+engine into segments of 425 and 426 flops. The scan
 inputs share the ``link_data[7:0]`` pads and the scan outputs the
 ``out_data[7:0]`` pads under ``test_mode``.
 

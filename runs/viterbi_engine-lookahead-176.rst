@@ -104,4 +104,5 @@ pads' ports. The chip's IR drop now takes 1.055% of its 1.1% share, the
 engine's cells at the size check stand 242 below their bar of 24,000, and
 the fast-corner removal margin at the output stream's flops fell to
 +0.009 ns. The strict antenna deck of the run record "Antenna ratios
-without diffusion credit" was not run on this build.
+without diffusion credit", run later on this build's GDS, marked one net of
+the engine at a ratio of 216 against 200, and none of the chip's own.

@@ -43,7 +43,7 @@ are in the run records and in runs/runs.csv.
 | hold | no negative slack at any corner | engine +0.048 ns at fast; chip +0.132 ns at slow, +0.084 ns at typical and +0.009 ns at fast (func; +0.048 ns in the other modes) | sign-off slack |
 | frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,444 (two engines) | chip bench, `+test=workload` |
 | memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's final netlist | chip bench `+test=bist`, `make check-bist-cycles` |
-| utilization | square core, 53% | engine 66.3%; chip 52.8% by the plan's count (die 3,460 um, core 2,737.44 x 2,736.72 um, 0.72 um from square, 40.0 to 42.9 um from the pads) | `make check-targets` |
+| utilization | square core, 53% | chip 52.8% by the plan's count (die 3,460 um, core 2,737.44 x 2,736.72 um, 0.72 um from square, 40.0 to 42.9 um from the pads); engine 66.3% of its final database by sign-off's figure, 61.4% placed by the plan's count | `make check-targets`, sign-off report |
 | cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 19,970, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
 | scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 425 to 426 flops; chip 8 chains of 1,319 to 1,321 flops, 2 lockup latches each; flush and DR-8 reset patterns pass on both final netlists | `make check-scan-*`, `make check-targets` |
 | link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.231 to 1.832 ns at slow; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
@@ -64,12 +64,13 @@ IR-drop shares (1.370% at 1.25 times the power) and link_clk insertion
 same run. The model's look-ahead check passes at both rates (414 bit errors
 at rate 8/9, as many as full trace-back) and runs in CI.
 
-The kit's antenna deck and a stricter copy of it, which gives a gate no
-credit for diffusion that only a higher metal joins, were run once on the
-final GDS of both levels of the 128-step design (run record "Antenna ratios
-without diffusion credit"), and not on this build. The kit's deck marked
-nothing. The strict copy marked one net in the engine at a ratio of 208 and
-one in the chip at 203, against 200, and no net across an engine's edge.
+A stricter copy of the kit's antenna deck, which gives a gate no credit
+for diffusion that only a higher metal joins, was run outside `make
+signoff` on the final GDS of both levels of this build (run record "Antenna
+ratios without diffusion credit"). It marked one net, the engine's wire
+into a survivor SRAM's `A_DIN[1]`, at a ratio of 216 against 200, and no
+net of the chip's own or across an engine's edge. The kit's own deck,
+which marked nothing on the 128-step design, was not run again.
 
 ## Closed and open
 
