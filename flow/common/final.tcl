@@ -3,7 +3,7 @@
 
 source flow/common/setup.tcl
 set ::clock_tree_built 1
-load_stage [file join $::build_dir 12_eco.odb]
+load_stage [file join $::build_dir 13_eco_hold.odb]
 
 check_placement -verbose
 if {![design_is_routed -verbose]} {

@@ -18,7 +18,7 @@ puts $changes [format "before setup_slow_worst %.3f hold_fast_worst %.3f" \
 report_check_types -violators -max_slew -max_capacitance -max_fanout > [file join $::report_dir 12_eco_before_electrical.txt]
 
 # ECO procedures
-source [file join $::level_dir eco_procs.tcl]
+source flow/common/eco_procs.tcl
 set ::eco_stage 12_eco
 
 # Cells as routed

@@ -10,8 +10,8 @@ source [file join $::level_dir finishing.tcl]
 set ::clock_tree_built 1
 set ::eco_stage 14_eco_limits
 load_stage [file join $::build_dir 13_eco_pins.odb]
-source [file join $::level_dir eco_procs.tcl]
-source [file join $::level_dir eco_limit_procs.tcl]
+source flow/common/eco_procs.tcl
+source flow/common/eco_limit_procs.tcl
 
 set changes [open [file join $::report_dir 14_eco_limits_changes.txt] w]
 fconfigure $changes -buffering line

@@ -9,8 +9,8 @@ source [file join $::level_dir finishing.tcl]
 set ::clock_tree_built 1
 set ::eco_stage 13_eco_pins
 load_stage [file join $::build_dir 12_eco.odb]
-source [file join $::level_dir eco_procs.tcl]
-source [file join $::level_dir eco_limit_procs.tcl]
+source flow/common/eco_procs.tcl
+source flow/common/eco_limit_procs.tcl
 
 set block [ord::get_db_block]
 set changes [open [file join $::report_dir 13_eco_pins_changes.txt] w]

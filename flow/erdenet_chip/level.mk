@@ -146,7 +146,7 @@ erdenet_chip-11_fill: erdenet_chip-10_route_detail
 
 erdenet_chip-12_eco: erdenet_chip-11_fill
 	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 12_eco 11_fill $(erdenet_chip_BUILD)/12_eco.odb \
-	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco.tcl flow/erdenet_chip/eco_procs.tcl flow/common/parasitics.tcl $(erdenet_chip_FINISHING) \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco.tcl flow/common/eco_procs.tcl flow/common/parasitics.tcl $(erdenet_chip_FINISHING) \
 	    flow/erdenet_chip/report_routed.sh flow/erdenet_chip/timing_routed.tcl \
 	    -- bash -c 'openroad -exit -no_init -threads 8 flow/erdenet_chip/eco.tcl && flow/erdenet_chip/report_routed.sh 12_eco 12_eco'
 
@@ -157,7 +157,7 @@ erdenet_chip-12_eco: erdenet_chip-11_fill
 .PHONY: erdenet_chip-13_eco_pins
 erdenet_chip-13_eco_pins: erdenet_chip-12_eco
 	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 13_eco_pins 12_eco $(erdenet_chip_BUILD)/13_eco_pins.odb \
-	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco_pins.tcl flow/erdenet_chip/eco_procs.tcl flow/erdenet_chip/eco_limit_procs.tcl flow/common/parasitics.tcl $(erdenet_chip_FINISHING) \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco_pins.tcl flow/common/eco_procs.tcl flow/common/eco_limit_procs.tcl flow/common/parasitics.tcl $(erdenet_chip_FINISHING) \
 	    flow/erdenet_chip/report_routed.sh flow/erdenet_chip/timing_routed.tcl \
 	    -- bash -c 'openroad -exit -no_init -threads 8 flow/erdenet_chip/eco_pins.tcl && flow/erdenet_chip/report_routed.sh 13_eco_pins 13_eco_pins'
 
@@ -167,7 +167,7 @@ erdenet_chip-13_eco_pins: erdenet_chip-12_eco
 # with only the added cells' nets routed again.
 erdenet_chip-14_eco_limits: erdenet_chip-13_eco_pins
 	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 14_eco_limits 13_eco_pins $(erdenet_chip_BUILD)/14_eco_limits.odb \
-	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco_limits.tcl flow/erdenet_chip/eco_procs.tcl flow/erdenet_chip/eco_limit_procs.tcl flow/common/parasitics.tcl $(erdenet_chip_FINISHING) \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco_limits.tcl flow/common/eco_procs.tcl flow/common/eco_limit_procs.tcl flow/common/parasitics.tcl $(erdenet_chip_FINISHING) \
 	    flow/erdenet_chip/report_routed.sh flow/erdenet_chip/timing_routed.tcl \
 	    -- bash -c 'openroad -exit -no_init -threads 8 flow/erdenet_chip/eco_limits.tcl && flow/erdenet_chip/report_routed.sh 14_eco_limits 14_eco_limits'
 

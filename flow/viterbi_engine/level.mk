@@ -59,7 +59,17 @@ $(eval $(call clocked_stage,viterbi_engine,9_route_global,8_cts,route_global.tcl
 $(eval $(call clocked_stage,viterbi_engine,10_route_detail,9_route_global,route_detail.tcl,$(viterbi_engine_FINISHING) flow/common/parasitics.tcl))
 $(eval $(call clocked_stage,viterbi_engine,11_fill,10_route_detail,fill.tcl,$(viterbi_engine_FINISHING) flow/common/parasitics.tcl))
 $(eval $(call clocked_stage,viterbi_engine,12_eco,11_fill,eco.tcl,$(viterbi_engine_FINISHING) flow/common/parasitics.tcl))
-$(eval $(call clocked_stage,viterbi_engine,final,12_eco,final.tcl,flow/common/parasitics.tcl))
+
+# Second ECO stage: delay cells at the hold endpoints that the first one's
+# extraction still finds short
+.PHONY: viterbi_engine-13_eco_hold
+viterbi_engine-13_eco_hold: viterbi_engine-12_eco
+	@$(viterbi_engine_ENV) $(STAGE) viterbi_engine 13_eco_hold 12_eco $(viterbi_engine_BUILD)/13_eco_hold.odb \
+	    $(viterbi_engine_INPUTS) flow/viterbi_engine/eco_hold.tcl flow/common/eco_procs.tcl flow/common/eco_limit_procs.tcl \
+	    flow/common/parasitics.tcl flow/common/timing_clocked.tcl flow/common/report_clocked.sh $(viterbi_engine_FINISHING) \
+	    -- bash -c '$(OPENROAD) flow/viterbi_engine/eco_hold.tcl && flow/common/report_clocked.sh 13_eco_hold'
+
+$(eval $(call clocked_stage,viterbi_engine,final,13_eco_hold,final.tcl,flow/common/parasitics.tcl))
 
 # GDS of the final database, with the kit's cell and SRAM layouts
 # Metal2 to Metal5 fill follows inside the outline: drawn alone they are

@@ -1,4 +1,4 @@
-# Procedures of the later chip ECO stages, for the SRAM pins, clock sinks
+# Procedures of the later ECO stages, for the SRAM pins, clock sinks
 # and hold endpoints that stand near their limits. They share ::changes and
 # ::eco_stage with eco_procs.tcl.
 

@@ -1,4 +1,4 @@
-# Procedures of the chip's ECO stages, which share the open file ::changes
+# Procedures of the ECO stages, which share the open file ::changes
 # for their record and ::eco_stage for their report names
 
 # Antenna pins named by a check of the routed wires
