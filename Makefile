@@ -14,7 +14,10 @@ export PDK_ROOT ?= /opt/pdk
 # Flow runs use four threads, so that runs repeat exactly.
 THREADS := 4
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-STAGE := flow/common/stage.sh
+# Stages run without make's jobserver. The flow's synthesis has one rule
+# with two outputs, which a parallel make runs twice at once, and both runs
+# write the same mem.json.
+STAGE := env -u MAKEFLAGS -u MFLAGS flow/common/stage.sh
 SIGNOFF := signoff
 # Sign-off jobs change no result, unlike flow threads.
 SIGNOFF_JOBS := 8
