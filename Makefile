@@ -11,7 +11,8 @@ export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-# Flow runs use four threads, so that runs repeat exactly.
+# Flow runs use four threads, so that reruns repeat up to the clock tree
+# (flow/README.rst, "Stages").
 THREADS := 4
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Stages run without make's jobserver. The flow's synthesis has one rule

@@ -37,6 +37,16 @@ ended SIGNOFF PASS and the chip SIGNOFF OPEN. This is the design with the
 commit efdfc37, with a 2,700 um core, ended the same way, and its figures
 are in the run records and in runs/runs.csv.
 
+A later `make signoff` at commit 8839fdc, on a fresh clone with an empty
+build folder, did not give the same engine: from its clock tree stage on
+the databases differed, and the engine missed hold by 0.081 ns at the fast
+corner (run record "Rebuild from an empty build folder"). The engine's new
+second ECO stage mends such misses, and in that rebuilt folder at commit
+572d090 the engine ended SIGNOFF PASS with setup +0.350 ns at slow and hold
++0.045 ns at fast. The chip's figures in the table below still come from
+the dbc7d0d build, since the chip with the rebuilt engine had not finished
+its sign-off when these figures were written.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.061 ns at slow in func, capture and mbist, +13.444 ns in shift, TNS 0; chip: setup +0.350 ns at slow in func, capture, mbist and jtag, +2.553 ns in shift, +3.106 ns at typical, TNS 0 | sign-off slack |
@@ -134,10 +144,10 @@ macros, unconnected supplies), the floorplan and scan target script with a
 planted-fault run that must fail, and `signoff run --early` at each level.
 The chip's early run judges its synthesized netlist against the placed
 engine's views, which CI builds, in a build folder of its own.
-`.ci/run` passed on a clean clone of commit 2710541, started with an
-empty environment and an empty HOME, in 9 min 14 s (`ci: 8 passed, 0
-failed`), as it did on clean clones of commits 69e716a, 8849d01, 10c98d6
-and 772f03a.
+`.ci/run` passed on a clean clone of commit a4f5e9c, started with an
+empty environment and an empty HOME, in 11 min 31 s (`ci: 8 passed, 0
+failed`), as it did on clean clones of commits 2710541, 69e716a, 8849d01,
+10c98d6 and 772f03a.
 
 Other targets:
 
@@ -162,9 +172,10 @@ PASS, so `make signoff` fails while the chip is open. After a change that
 moves the main figures, `make signoff SIGNOFF_RECORD=--record` renews
 runs/signoff.csv. In the run of the 176-step design the engine's detailed
 routing took 47 minutes, against 35 before, and the chip's flow 56. Its chip
-synthesis failed once in the first attempt, when the flow's memory report
-read a JSON file that was still being written, and passed when run again
-with nothing else changed.
+synthesis failed once, and again in the rebuild at commit 8839fdc, when the
+flow's memory report read a JSON file that two synthesis runs were writing
+at once. The flow's make had inherited `make signoff`'s jobserver and built
+the two targets of one rule side by side. Stages now run without it.
 
 `build/` is a link made by hand to a folder outside the checkout and is never
 committed. Every stage reruns when the content of its inputs changes.
