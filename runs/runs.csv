@@ -61,3 +61,7 @@ viterbi_engine,12_eco,27e7f7a 900x1180; ECO setup margin 0.0,-0.270,-0.602,0.051
 viterbi_engine,signoff,69e716a 900x1180; ECO setup margin 0.5; whole run with --record,0.061,0.000,0.048,,0,,66.3,SIGNOFF PASS 28 passed (record not applicable in the --record run); 134 ECO cells; cells 23758 of 24000; IR 0.041% at 54.8 mW
 erdenet_chip,signoff,69e716a 3460 um die; 176-step engine; whole run with --record,0.349,0.000,0.012,,0,522094,52.8,SIGNOFF FAIL 28 passed; failed electrical: slew 3.214 ns at _26836_/A1 against 2.507 on decision_data[60] and [43]; open: routing top_layer tool row; DRC 3 of 3 in 2453 s; LVS 26 of 26; IR 1.055% at 162.3 mW; every target passes
 erdenet_chip,signoff,dbc7d0d 3460 um die; far-load buffers in the third ECO; whole run with --record,0.350,0.000,0.009,,0,522157,52.8,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; electrical 46 of 46; DRC 3 of 3; LVS 26 of 26; IR 1.055% at 162.2 mW; engine SIGNOFF PASS 28 passed; every target passes; every planted fault caught
+viterbi_engine,12_eco,8839fdc rebuilt from an empty build folder,0.339,0.000,-0.081,,,,,clock tree stage mirrored two trunk buffers unlike the dbc7d0d build; ECO hold repair reported +0.051 on split nets without parasitics; 17 fast hold misses at south SRAM A_BIST_DIN
+viterbi_engine,signoff,8839fdc rebuilt from an empty build folder,0.339,0.000,-0.081,,0,,,SIGNOFF FAIL on slack: hold -0.081 fast and -0.040 slow at south SRAM A_BIST_DIN; every other group passed
+viterbi_engine,13_eco_hold,572d090 second ECO stage on the rebuilt folder,0.336,0.000,0.051,,,,,34 delay cells in two passes; 40 nets rerouted in 9 minutes; hold slow +0.204
+viterbi_engine,signoff,572d090 on the rebuilt folder; --record,0.350,0.000,0.045,,0,483111,66.4,SIGNOFF PASS 28 passed (record not applicable in the --record run); shift +12.467 at slow; IR 0.041% at 54.8 mW; cells 23758 of 24000
