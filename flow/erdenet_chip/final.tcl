@@ -1,10 +1,10 @@
-# Final database of the chip, taken from the third ECO stage: checks of the
+# Final database of the chip, taken from the fourth ECO stage: checks of the
 # routed layout, then the database, DEF and netlist for sign-off and the GDS.
 # Its wires are the ECO's, whose extraction the mode reports read.
 
 source flow/common/setup.tcl
 set ::clock_tree_built 1
-load_stage [file join $::build_dir 14_eco_limits.odb]
+load_stage [file join $::build_dir 15_eco_hold_fast.odb]
 
 check_placement -verbose
 # The bounded routing may leave nets open, which sign-off's routing check

@@ -171,11 +171,21 @@ erdenet_chip-14_eco_limits: erdenet_chip-13_eco_pins
 	    flow/erdenet_chip/report_routed.sh flow/erdenet_chip/timing_routed.tcl \
 	    -- bash -c 'openroad -exit -no_init -threads 8 flow/erdenet_chip/eco_limits.tcl && flow/erdenet_chip/report_routed.sh 14_eco_limits 14_eco_limits'
 
+# Fourth ECO stage
+# Hold and removal with the fast corner loaded alone, where the divided
+# output clock's latency is that corner's own.
+.PHONY: erdenet_chip-15_eco_hold_fast
+erdenet_chip-15_eco_hold_fast: erdenet_chip-14_eco_limits
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 15_eco_hold_fast 14_eco_limits $(erdenet_chip_BUILD)/15_eco_hold_fast.odb \
+	    $(erdenet_chip_INPUTS) flow/erdenet_chip/eco_hold_fast.tcl flow/common/eco_procs.tcl flow/common/eco_limit_procs.tcl $(erdenet_chip_FINISHING) \
+	    flow/erdenet_chip/report_routed.sh flow/erdenet_chip/timing_routed.tcl \
+	    -- bash -c 'openroad -exit -no_init -threads 8 flow/erdenet_chip/eco_hold_fast.tcl && flow/erdenet_chip/report_routed.sh 15_eco_hold_fast 15_eco_hold_fast'
+
 .PHONY: erdenet_chip-final
-erdenet_chip-final: erdenet_chip-14_eco_limits
-	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip final 14_eco_limits $(erdenet_chip_BUILD)/final.odb \
+erdenet_chip-final: erdenet_chip-15_eco_hold_fast
+	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip final 15_eco_hold_fast $(erdenet_chip_BUILD)/final.odb \
 	    $(erdenet_chip_INPUTS) flow/erdenet_chip/final.tcl flow/erdenet_chip/report_routed.sh flow/erdenet_chip/timing_routed.tcl \
-	    -- bash -c '$(OPENROAD) flow/erdenet_chip/final.tcl && flow/erdenet_chip/report_routed.sh final 14_eco_limits'
+	    -- bash -c '$(OPENROAD) flow/erdenet_chip/final.tcl && flow/erdenet_chip/report_routed.sh final 15_eco_hold_fast'
 
 .PHONY: erdenet_chip-cts erdenet_chip-route
 erdenet_chip-cts: erdenet_chip-8_cts

@@ -12,7 +12,7 @@ CHIP_MODES = func shift capture mbist jtag
 # mode. The chip's final wires are its third ECO stage's, which that stage
 # extracts. CORNER in a SPEF name stands for slow or fast.
 FLAT_CHIP_NETLIST ?= $(BUILD_DIR)/erdenet_chip/final.v
-FLAT_CHIP_SPEF ?= $(BUILD_DIR)/erdenet_chip/parasitics/14_eco_limits_CORNER.spef
+FLAT_CHIP_SPEF ?= $(BUILD_DIR)/erdenet_chip/parasitics/15_eco_hold_fast_CORNER.spef
 FLAT_ENGINE_NETLIST ?= $(BUILD_DIR)/viterbi_engine/final.v
 FLAT_ENGINE_SPEF ?= $(BUILD_DIR)/viterbi_engine/parasitics/final_func_CORNER.spef
 FLAT_CLOCKS ?= propagated
@@ -59,7 +59,7 @@ flat-timing-placed:
 # slow corner's SPEF, which for the chip is its third ECO stage's.
 TARGETS_DATABASE ?= $(BUILD_DIR)/erdenet_chip/final.odb
 TARGETS_ENGINE_DATABASE ?= $(BUILD_DIR)/viterbi_engine/final.odb
-TARGETS_SPEF ?= $(BUILD_DIR)/erdenet_chip/parasitics/14_eco_limits_slow.spef
+TARGETS_SPEF ?= $(BUILD_DIR)/erdenet_chip/parasitics/15_eco_hold_fast_slow.spef
 
 TARGETS_ENV = TARGETS_DATABASE=$(TARGETS_DATABASE) \
     TARGETS_ENGINE_DATABASE=$(TARGETS_ENGINE_DATABASE) \
