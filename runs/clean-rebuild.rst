@@ -4,8 +4,10 @@ Rebuild from an empty build folder
 ``make signoff`` was run on a fresh clone of commit 8839fdc with a build
 folder that started empty, to see that the committed files alone give the
 signed-off design of the 176-step record. They did not. The engine came out
-with hold misses at sign-off, and the chip's synthesis failed once more on
-the flow's memory report. This record covers both faults and their fixes.
+with hold misses at sign-off, the chip's synthesis failed once more on the
+flow's memory report, and the chip around the new engine had a removal
+check 1 ps short. This record covers those faults, their fixes and the
+sign-off run that followed.
 
 The engine's flow does not repeat exactly
 -----------------------------------------
@@ -61,6 +63,35 @@ in 9 minutes::
 
 Where nothing is short, the stage adds no cell and routes nothing.
 
+Chip removal at the fast corner
+-------------------------------
+
+The chip, rebuilt around the new engine, came out of its third ECO stage
+with the decode reset's removal check at the output stream's flops 1 ps
+short in the one-corner mode report, while the stage itself, with both
+corners loaded, read hold at +0.040 ns and left the endpoints alone::
+
+    14_eco_limits func fast hold_worst -0.001 tns -0.004 parasitics extracted clocks propagated
+    Endpoint: u_decode_path.u_output_stream.out_data[7]$_DFF_PN0_
+              (removal check against rising-edge clock out_clk_div)
+
+With both corners loaded, the divided output clock takes the slow corner's
+latency up to its divider at the fast corner too, so the stage's view of
+this clock's hold is not sign-off's. The chip's hold stage after the tree
+already loads the fast corner alone for that reason. A fourth ECO stage,
+``15_eco_hold_fast``, now does the same on the routed chip: it reads the
+third stage's fast extraction, puts a delay cell at each endpoint under
+0.03 ns with 3 ns of setup slack at that corner, routes the changed nets
+and extracts the result::
+
+    before hold_fast_worst -0.001 tns -0.004
+    hold pass 1: 3 endpoints delayed
+    round 1: 4 nets routed again
+    after hold_fast_worst 0.040 tns 0.000
+
+The mode reports after it read setup +0.229 ns at slow and hold +0.040 ns
+at fast in every mode.
+
 The flow's synthesis race
 -------------------------
 
@@ -98,12 +129,42 @@ verdict                         SIGNOFF FAIL (slack)    SIGNOFF PASS
 ==============================  ======================  ======================
 
 The 572d090 engine was judged by ``signoff run --record`` in the rebuilt
-folder, so the record check had nothing to compare. The chip's figures of
-this folder are in the README and in the record "176-step look-ahead".
+folder, so the record check had nothing to compare.
+
+``make signoff SIGNOFF_RECORD=--record`` at commit bea7aa3 then ran in the
+same folder in 70 minutes. The engine ended SIGNOFF PASS with the figures
+above. The chip ended SIGNOFF FAIL on one electrical item::
+
+    fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_decode_path.u_metric_store.g_memory[2].u_sram.u_macro/A_BIST_ADDR[5] 0.381 ns (at most 0.38)
+
+The same pin fails in every mode. The ECO stages buffer SRAM inputs above
+0.56 ns of slew at the slow corner, which left this pin 1 ps over the
+SRAM's limit at the fast corner. It stands in signoff/pending and was not
+repaired in this run.
+
+==============================  ======================  ======================
+chip figure                     dbc7d0d build           bea7aa3, rebuilt
+==============================  ======================  ======================
+setup, slow                     +0.350 ns               +0.229 ns
+hold, fast                      +0.009 ns (removal)     +0.040 ns
+hold, slow                      +0.132 ns               +0.133 ns
+setup in shift, slow            +2.553 ns               +2.359 ns
+flat timing, setup and hold     +0.060, +0.013 ns       +0.229, +0.043 ns
+electrical                      46 of 46                41 of 46
+DRC, LVS                        3 of 3, 26 of 26        3 of 3, 26 of 26
+IR drop (VDD), power            1.055%, 162.2 mW        1.055%, 162.3 mW
+utilization, plan's count       52.8%                   52.9%
+chains, BIST cycles             1,319 to 1,321, 10,336  1,319 to 1,321, 10,336
+frame cycles                    130,444                 130,444
+verdict                         SIGNOFF OPEN            SIGNOFF FAIL
+==============================  ======================  ======================
+
+Every project check and every planted fault passed in the bea7aa3 run.
 
 Not checked
 -----------
 
 Why the clock tree stage mirrors two buffers differently was not found, and
 other stages may vary in the same way. The chip's flow was not run twice
-from the same inputs to see whether it repeats.
+from the same inputs to see whether it repeats. The strict antenna deck was
+not run on this build. The SRAM pin's slew miss was not repaired.

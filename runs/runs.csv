@@ -65,3 +65,6 @@ viterbi_engine,12_eco,8839fdc rebuilt from an empty build folder,0.339,0.000,-0.
 viterbi_engine,signoff,8839fdc rebuilt from an empty build folder,0.339,0.000,-0.081,,0,,,SIGNOFF FAIL on slack: hold -0.081 fast and -0.040 slow at south SRAM A_BIST_DIN; every other group passed
 viterbi_engine,13_eco_hold,572d090 second ECO stage on the rebuilt folder,0.336,0.000,0.051,,,,,34 delay cells in two passes; 40 nets rerouted in 9 minutes; hold slow +0.204
 viterbi_engine,signoff,572d090 on the rebuilt folder; --record,0.350,0.000,0.045,,0,483111,66.4,SIGNOFF PASS 28 passed (record not applicable in the --record run); shift +12.467 at slow; IR 0.041% at 54.8 mW; cells 23758 of 24000
+erdenet_chip,14_eco_limits,8839fdc rebuilt folder at a4f5e9c,0.229,0.000,-0.001,,,,,one-corner report: decode reset removal at output_stream flops -0.001 (TNS -0.004); the two-corner ECO session read +0.040
+erdenet_chip,15_eco_hold_fast,bea7aa3 fourth ECO stage,0.229,0.000,0.040,,,,,3 delay cells; 4 nets rerouted; every mode setup +0.229 slow and hold +0.040 fast
+erdenet_chip,signoff,bea7aa3 rebuilt folder; make signoff with --record,0.229,0.000,0.040,,0,,52.9,SIGNOFF FAIL 28 passed; failed electrical: metric SRAM g_memory[2] A_BIST_ADDR[5] slew 0.381 ns at fast against 0.38; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 1.055% at 162.3 mW; flat timing +0.229/+0.043; every target and planted fault passes
