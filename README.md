@@ -141,9 +141,9 @@ macros, unconnected supplies), the floorplan and scan target script with a
 planted-fault run that must fail, and `signoff run --early` at each level.
 The chip's early run judges its synthesized netlist against the placed
 engine's views, which CI builds, in a build folder of its own.
-`.ci/run` passed on a clean clone of commit a4f5e9c, started with an
-empty environment and an empty HOME, in 11 min 31 s (`ci: 8 passed, 0
-failed`), as it did on clean clones of commits 2710541, 69e716a, 8849d01,
+`.ci/run` passed on a clean clone of commit 3e67770, started with an
+empty environment and an empty HOME, in 12 min 55 s (`ci: 8 passed, 0
+failed`), as it did on clean clones of commits a4f5e9c, 2710541, 69e716a, 8849d01,
 10c98d6 and 772f03a.
 
 Other targets:
