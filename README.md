@@ -12,7 +12,7 @@ units and the SRAMs.
 
 ![Chip after its ECO](runs/pictures/erdenet_chip_final.png)
 
-The chip's final database after its three ECO stages, 3,460 um square,
+The chip's final database after its four ECO stages, 3,460 um square,
 drawn by the level's picture.tcl from the build that `make signoff` made at
 commit bea7aa3: cell SRAMs
 in the west column with bank A's pin channel level with the decision
