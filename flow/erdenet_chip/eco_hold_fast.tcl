@@ -1,5 +1,5 @@
-# Fourth chip ECO stage: hold and removal at the fast corner alone, on the
-# third stage's routed database and extraction.
+# Fourth chip ECO stage: hold, removal and SRAM input slew at the fast
+# corner alone, on the third stage's routed database and extraction.
 #
 # The ECO stages load both corners, and with both loaded the divided output
 # clock takes the slow corner's latency up to its divider at the fast corner
@@ -8,6 +8,11 @@
 # flops. Here the fast corner is loaded alone, as sign-off loads it, and
 # each endpoint under the margin gets a delay cell. With nothing short the
 # stage changes no cell and routes nothing.
+#
+# The SRAMs allow 0.38 ns of input slew at the fast corner and 0.595 ns at
+# the slow one, a closer pair than the cells' own slews follow. The third
+# stage judges SRAM pins at the slow corner only, and the rebuild at bea7aa3
+# left one metric SRAM's BIST address pin at 0.381 ns here.
 
 source flow/common/setup.tcl
 source [file join $::level_dir finishing.tcl]
@@ -38,12 +43,19 @@ puts $changes [format "before hold_fast_worst %.3f tns %.3f" \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
 remove_fillers
 
+# Cells as routed
+set masters [cell_masters]
+global_route -start_incremental
+
+# SRAM inputs near their fast limit
+# Outputs are judged by load in the third stage, so the load bound here is
+# out of reach.
+buffer_macro_pins [macro_pins_near_limits RM_IHPSG13_* 0.36 1.0] sg13g2_buf_8 sg13g2_buf_4 eco_fast_pin
+
 # Delay cells at the short endpoints
 # Setup is not loaded here, so only endpoints with 3 ns of setup slack at
 # the fast corner take a cell. The delay cell costs about 0.25 ns there and
 # under 1 ns at the slow corner.
-set masters [cell_masters]
-global_route -start_incremental
 delay_hold_endpoints 0.03 3.0 sg13g2_dlygate4sd3_1 3 eco_fast_hold
 
 # Added cells placed and their nets routed
@@ -79,6 +91,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $nominal > [file join $folder 15_eco_hold_fast_$corner.spef]
 }
 read_spef -corner fast [file join $folder 15_eco_hold_fast_fast.spef]
+report_check_types -violators -max_slew -max_capacitance > [file join $::report_dir 15_eco_hold_fast_after_electrical.txt]
 puts $changes [format "after hold_fast_worst %.3f tns %.3f" \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
 close $changes
