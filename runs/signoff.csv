@@ -15,15 +15,15 @@ erdenet_chip,synth_cells,17835
 erdenet_chip,timed_endpoints,55872
 erdenet_chip,wire_length_um,2.83903e+06
 viterbi_engine,bench_cycles,14890
-viterbi_engine,cell_area_um2,483111
+viterbi_engine,cell_area_um2,481941
 viterbi_engine,core_area_um2,1.01769e+06
 viterbi_engine,die_area_um2,1.062e+06
 viterbi_engine,excepted_endpoints,0
 viterbi_engine,exceptions,6
-viterbi_engine,hold_slack_ns,0.04504
+viterbi_engine,hold_slack_ns,0.050496
 viterbi_engine,period_ns,9.708
-viterbi_engine,power_mw,54.8325
-viterbi_engine,setup_slack_ns,0.350388
+viterbi_engine,power_mw,54.8272
+viterbi_engine,setup_slack_ns,0.057466
 viterbi_engine,synth_cells,26030
 viterbi_engine,timed_endpoints,41608
-viterbi_engine,wire_length_um,1.78455e+06
+viterbi_engine,wire_length_um,1.78373e+06
