@@ -81,6 +81,32 @@ the sign-off check and the kit's deck both pass it. A diode beside the
 SRAM's data inputs, or a LEF gate area taken from the SRAM's layout, would
 be the fix if this reading became a rule.
 
+Reading of the rebuild on a new machine
+---------------------------------------
+
+The strict copy was run once more on the final GDS of both levels that
+``make signoff`` built at commit 3796e02 (record "Rebuild on a new
+machine"). KLayout took 9 minutes on the engine and 57 minutes on the
+chip, beside the chip's sign-off run. The engine's net into ``A_DIN[1]`` of
+the south survivor SRAM came out at the same place and ratio, 216.2, in
+both GDS files. The chip's GDS also marked one net of its own, near
+(1614.5, 1495) in the core, at a cumulative ratio of 200.9 on TopMetal2
+(198.9 of it on Metal2)::
+
+    'Ant.b_TopMetal2' polygon: (1614.41,1493.82;1614.41,1494.82;1614.54,1494.82;1614.54,1493.82)
+      [#m2_ratio] 198.877  [#m3_ratio] 1.118  [#sum_m1_tm2] 200.949
+
+=============  =========================================  ==========  =====
+level          net                                        ratio       limit
+=============  =========================================  ==========  =====
+viterbi_engine ``A_DIN[1]`` of the south survivor SRAM    216.2       200
+erdenet_chip   one net of its own at (1614.5, 1495)       200.9       200
+=============  =========================================  ==========  =====
+
+No net across an engine's edge was marked. The chip's net stands 0.5% over
+the limit in this reading and passes the sign-off antenna check. Its
+gates and driver were not read out, and both nets were left as they are.
+
 Not checked
 -----------
 

@@ -68,3 +68,7 @@ viterbi_engine,signoff,572d090 on the rebuilt folder; --record,0.350,0.000,0.045
 erdenet_chip,14_eco_limits,8839fdc rebuilt folder at a4f5e9c,0.229,0.000,-0.001,,,,,one-corner report: decode reset removal at output_stream flops -0.001 (TNS -0.004); the two-corner ECO session read +0.040
 erdenet_chip,15_eco_hold_fast,bea7aa3 fourth ECO stage,0.229,0.000,0.040,,,,,3 delay cells; 4 nets rerouted; every mode setup +0.229 slow and hold +0.040 fast
 erdenet_chip,signoff,bea7aa3 rebuilt folder; make signoff with --record,0.229,0.000,0.040,,0,,52.9,SIGNOFF FAIL 28 passed; failed electrical: metric SRAM g_memory[2] A_BIST_ADDR[5] slew 0.381 ns at fast against 0.38; open: routing top_layer tool row; DRC 3 of 3; LVS 26 of 26; IR 1.055% at 162.3 mW; flat timing +0.229/+0.043; every target and planted fault passes
+viterbi_engine,12_eco,3796e02 rebuilt on a new machine,0.061,0.000,0.050,,,,,routed database -0.226 (TNS -0.381) and hold -0.033 before the stage; 134 cells added or resized; 219 nets routed again
+viterbi_engine,signoff,5117270 rebuilt folder; make signoff with --record,0.057,0.000,0.050,,0,,,SIGNOFF PASS 28 passed; shift +13.445 at slow; hold slow +0.231; IR 0.041% at 54.8 mW; cells 23758 of 24000
+erdenet_chip,15_eco_hold_fast,3796e02 fast-corner SRAM input step,0.381,0.000,0.054,,,,,0 SRAM inputs above 0.36 ns at fast; 3 delay cells; 4 nets rerouted
+erdenet_chip,signoff,5117270 rebuilt folder; make signoff with --record,0.381,0.000,0.054,,0,,52.8,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; electrical 46 of 46; DRC 3 of 3; LVS 26 of 26; IR 1.055% at 162.2 mW; flat timing +0.057/+0.050; every target and planted fault passes
