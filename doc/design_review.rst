@@ -20,9 +20,11 @@ at commit 34e0c5b and followed the commits after it, built both levels of
 the 176-step design, with the 900 x 1,180 um engine and the 3,460 um die
 (record "176-step look-ahead"). There the engine ended SIGNOFF PASS, and
 the chip passed every sign-off group but routing, whose count of the bond
-pads' ports above Metal5 stands as the command's item. The sign-off and
-scan figures in rows DR-8, DR-10, DR-11 and DR-13 come from that run. Rows
-closed at global route or by a bench name their own run.
+pads' ports above Metal5 stands as the command's item. ``make signoff`` at
+commit 5117270, on a build folder that started empty on a new machine
+(record "Rebuild on a new machine"), ended the same way, and the sign-off
+and scan figures in rows DR-8, DR-10, DR-11 and DR-13 come from that run.
+Rows closed at global route or by a bench name their own run.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,7 @@ closed at global route or by a bench name their own run.
        unloaded intact, then ``rst_n`` pulsed in test mode and every flop
        with a reset read back at its reset value
      - closed on both final netlists in the ``make signoff`` run at
-       commit dbc7d0d: the engine's (3,337 flops reset, none cleared while
+       commit 5117270: the engine's (3,337 flops reset, none cleared while
        shifting) and the chip's with both engines inside (8,548 flops
        reset)
    * - DR-9
@@ -158,8 +160,8 @@ closed at global route or by a bench name their own run.
        40% output delay, while pad, tree and latch take more than 4.2 ns.
      - Every chain ends on a rising-edge chip flop beside its ``out_data``
        pad, and latches sit only where a chip flop follows.
-     - shift-mode timing in the sign-off run at commit dbc7d0d: output
-       setup at least +4.021 ns at slow and output hold at least +3.214 ns
+     - shift-mode timing in the sign-off run at commit 5117270: output
+       setup at least +4.027 ns at slow and output hold at least +3.215 ns
        at fast over every output pad in shift mode
      - closed at sign-off timing
    * - DR-11
@@ -170,7 +172,7 @@ closed at global route or by a bench name their own run.
        on a gate after the divider flop, so the budget is 21.4 ns less the
        skew between the pads.
      - func-mode timing in the same run: every output budget met in func
-       and capture, output setup at least +4.299 ns at slow and output hold
+       and capture, output setup at least +4.287 ns at slow and output hold
        at least +0.064 ns at fast (``out_data[4]``); and every chip bench
        run, which checks that ``out_*`` change only just after a rising
        edge of ``out_clk``
@@ -192,8 +194,8 @@ closed at global route or by a bench name their own run.
      - The tester changes ``tdi`` and ``tms`` and strobes ``tdo`` by the
        falling edge, and every TAP budget counts from it, which gives
        ``tdo`` 55 ns. The test-mode note gives the strobe window.
-     - jtag-mode timing in the same run: ``tdo`` output hold +2.394 ns
-       at fast and every output setup in jtag mode at least +4.299 ns at
+     - jtag-mode timing in the same run: ``tdo`` output hold +2.435 ns
+       at fast and every output setup in jtag mode at least +4.287 ns at
        slow; and chip bench ``jtag`` for the TAP's edges
      - closed at sign-off timing
    * - DR-14
