@@ -82,7 +82,7 @@ Sign-off figures of both runs. Where a mode is not named, func, capture,
 mbist and jtag read alike, and shift reads more.
 
 ==============================  ===========================  ===========================
-engine figure                   bea7aa3 build               5117270 build
+engine figure                   bea7aa3 build                5117270 build
 ==============================  ===========================  ===========================
 setup, slow                     +0.350 ns                    +0.057 ns
 setup in shift, slow            +12.467 ns                   +13.445 ns
@@ -90,12 +90,13 @@ setup, fast                     +2.746 ns                    +2.746 ns
 hold, fast                      +0.045 ns                    +0.050 ns
 hold, slow                      +0.204 ns                    +0.231 ns
 cells, sign-off size check      23,758                       23,758
+utilization, sign-off figure    66.4%                        66.3%
 power, IR drop (VDD)            54.8 mW, 0.041%              54.8 mW, 0.041%
 verdict                         SIGNOFF PASS                 SIGNOFF PASS
 ==============================  ===========================  ===========================
 
 ==============================  ===========================  ===========================
-chip figure                     bea7aa3 build               5117270 build
+chip figure                     bea7aa3 build                5117270 build
 ==============================  ===========================  ===========================
 setup, slow                     +0.229 ns                    +0.381 ns
 setup in shift, slow            +2.359 ns                    +2.606 ns

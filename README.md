@@ -49,7 +49,7 @@ folder") differ from these, in setup slack by up to 0.3 ns.
 | hold | no negative slack at any corner | engine +0.050 ns at fast, +0.231 ns at slow; chip +0.054 ns at fast and +0.101 ns at typical in every mode, +0.116 ns at slow | sign-off slack |
 | frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,444 (two engines) | chip bench, `+test=workload` |
 | memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's final netlist | chip bench `+test=bist`, `make check-bist-cycles` |
-| utilization | square core, 53% | chip 52.8% by the plan's count (die 3,460 um, core 2,737.44 x 2,736.72 um, 0.72 um from square, 40.0 to 42.9 um from the pads); engine 66.4% of its final database by sign-off's figure, 61.4% placed by the plan's count | `make check-targets`, sign-off report |
+| utilization | square core, 53% | chip 52.8% by the plan's count (die 3,460 um, core 2,737.44 x 2,736.72 um, 0.72 um from square, 40.0 to 42.9 um from the pads); engine 66.3% of its final database by sign-off's figure, 61.4% placed by the plan's count | `make check-targets`, sign-off report |
 | cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 19,970, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
 | scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 425 to 426 flops; chip 8 chains of 1,319 to 1,321 flops, 2 lockup latches each; flush and DR-8 reset patterns pass on both final netlists | `make check-scan-*`, `make check-targets` |
 | link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.232 to 1.831 ns at slow; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
