@@ -27,12 +27,12 @@ was made at run time outside the repository and is not part of
 6 minutes on the engine, with 15 threads. The kit's own deck was run on the
 chip's GDS as well, for comparison (51 minutes on 8 threads).
 
-=============  ======================================  ==========  =====
-level          net                                     ratio       limit
-=============  ======================================  ==========  =====
-viterbi_engine one net of two gates at (524.2, 108)    208.2       200
-erdenet_chip   one net of two gates at (813.3, 1430)   202.6       200
-=============  ======================================  ==========  =====
+==============  ======================================  ==========  =====
+level           net                                     ratio       limit
+==============  ======================================  ==========  =====
+viterbi_engine  one net of two gates at (524.2, 108)    208.2       200
+erdenet_chip    one net of two gates at (813.3, 1430)   202.6       200
+==============  ======================================  ==========  =====
 
 Nothing else was marked. The engine's net is inside the engine (its place
 is in the engine's coordinates) and appears
@@ -67,12 +67,12 @@ the LEF, pass it. The kit's deck gives the gate credit for the buffer's
 drain, which Metal4 joins, and passes it too. The deck's own gate area for
 the pin was not read out.
 
-=============  =========================================  ==========  =====
-level          net                                        ratio       limit
-=============  =========================================  ==========  =====
-viterbi_engine ``A_DIN[1]`` of the south survivor SRAM    216.2       200
-erdenet_chip   none of its own, the engine's net above    216.2       200
-=============  =========================================  ==========  =====
+==============  =========================================  ==========  =====
+level           net                                        ratio       limit
+==============  =========================================  ==========  =====
+viterbi_engine  ``A_DIN[1]`` of the south survivor SRAM    216.2       200
+erdenet_chip    none of its own, the engine's net above    216.2       200
+==============  =========================================  ==========  =====
 
 The net of the 898f505 engine at 208.2 and the chip's own net at 202.6 are
 gone with the new placements. No net across an engine's edge was marked. The
@@ -96,12 +96,12 @@ both GDS files. The chip's GDS also marked one net of its own, near
     'Ant.b_TopMetal2' polygon: (1614.41,1493.82;1614.41,1494.82;1614.54,1494.82;1614.54,1493.82)
       [#m2_ratio] 198.877  [#m3_ratio] 1.118  [#sum_m1_tm2] 200.949
 
-=============  =========================================  ==========  =====
-level          net                                        ratio       limit
-=============  =========================================  ==========  =====
-viterbi_engine ``A_DIN[1]`` of the south survivor SRAM    216.2       200
-erdenet_chip   one net of its own at (1614.5, 1495)       200.9       200
-=============  =========================================  ==========  =====
+==============  =========================================  ==========  =====
+level           net                                        ratio       limit
+==============  =========================================  ==========  =====
+viterbi_engine  ``A_DIN[1]`` of the south survivor SRAM    216.2       200
+erdenet_chip    one net of its own at (1614.5, 1495)       200.9       200
+==============  =========================================  ==========  =====
 
 No net across an engine's edge was marked. The chip's net stands 0.5% over
 the limit in this reading and passes the sign-off antenna check. Its

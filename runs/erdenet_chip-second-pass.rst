@@ -269,7 +269,7 @@ clock sinks over 150 ps at typical         72                70
 antenna nets                               2                 15
 Metal5 shorts (router markers)             5 (8)             4 (5)
 LVS items passed                           25 of 26          25 of 26
-DRC rules failed                           3 density windows none
+DRC rules failed                           3 (density)       none
 power (mW), static drop                    151.5, 0.82%      151.4, 0.82%
 =========================================  ================  ================
 
