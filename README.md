@@ -144,9 +144,9 @@ macros, unconnected supplies), the floorplan and scan target script with a
 planted-fault run that must fail, and `signoff run --early` at each level.
 The chip's early run judges its synthesized netlist against the placed
 engine's views, which CI builds, in a build folder of its own.
-`.ci/run` passed on a clean clone of commit 4ec431d on the new machine,
-started with an empty environment and an empty HOME, in 14 min 19 s (`ci:
-8 passed, 0 failed`), as it did on clean clones of commits ff1f0ec,
+`.ci/run` passed on a clean clone of commit e491c6e on the new machine,
+started with an empty environment and an empty HOME, in 13 min 45 s (`ci:
+8 passed, 0 failed`), as it did on clean clones of commits 4ec431d, ff1f0ec,
 3e67770, a4f5e9c, 2710541, 69e716a, 8849d01, 10c98d6 and 772f03a.
 
 Other targets:
