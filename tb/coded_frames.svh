@@ -4,18 +4,20 @@
 
 localparam logic [6:0] GENERATORS [4] = '{7'o133, 7'o171, 7'o145, 7'o133};
 
+// Part B and the tail may differ between levels
 typedef struct {
     int          modulation;   // 0 4-QAM, 1 16-QAM, 2 64-QAM
     int          iterations;
+    int          metric_shift;
     int          cells;
     int          cells_a;
     int          steps_a;
-    int          steps_b;
+    int          steps_b [3];
     int          period_a;
     logic [31:0] pattern_a;
     int          period_b;
     logic [31:0] pattern_b;
-    logic [23:0] tail;
+    logic [23:0] tail [3];
     logic [8:0]  pass1_use;
 } coded_frame_t;
 
@@ -53,7 +55,7 @@ function automatic int open_frame(input coded_frame_t frame);
     frame_byte_first[index] = bytes_loaded;
     frame_reg_first[index]  = regs_loaded;
 
-    append_register(7'h10, 16'(frame.modulation | (frame.iterations << 2)));
+    append_register(7'h10, 16'(frame.modulation | (frame.iterations << 2) | (frame.metric_shift << 4)));
     append_register(7'h11, 16'(frame.cells));
     append_register(7'h12, 16'(frame.cells_a));
     append_register(7'h13, 16'(frame.pass1_use));
@@ -62,14 +64,14 @@ function automatic int open_frame(input coded_frame_t frame);
         block = 'h20 + 16 * level;
         append_register(7'(block + 0), 16'h0000);
         append_register(7'(block + 1), 16'(frame.steps_a));
-        append_register(7'(block + 2), 16'(frame.steps_b));
+        append_register(7'(block + 2), 16'(frame.steps_b[level]));
         append_register(7'(block + 3), 16'(frame.period_a | (frame.period_b << 4)));
         append_register(7'(block + 4), frame.pattern_a[15:0]);
         append_register(7'(block + 5), frame.pattern_a[31:16]);
         append_register(7'(block + 6), frame.pattern_b[15:0]);
         append_register(7'(block + 7), frame.pattern_b[31:16]);
-        append_register(7'(block + 8), frame.tail[15:0]);
-        append_register(7'(block + 9), 16'(frame.tail[23:16]));
+        append_register(7'(block + 8), frame.tail[level][15:0]);
+        append_register(7'(block + 9), 16'(frame.tail[level][23:16]));
     end
     frame_reg_count[index] = regs_loaded - frame_reg_first[index];
     return index;
@@ -90,7 +92,7 @@ function automatic void append_output(input coded_frame_t frame);
     count = 0;
     for (int part = 0; part < 2; part++)
         for (int level = 0; level < level_count(frame.modulation); level++)
-            for (int t = (part == 0 ? 0 : frame.steps_a); t < (part == 0 ? frame.steps_a : frame.steps_a + frame.steps_b); t++) begin
+            for (int t = (part == 0 ? 0 : frame.steps_a); t < (part == 0 ? frame.steps_a : frame.steps_a + frame.steps_b[level]); t++) begin
                 value[7 - count] = coded_info[level][t];
                 count++;
                 if (count == 8) begin
@@ -103,13 +105,13 @@ function automatic void append_output(input coded_frame_t frame);
         append_byte(value);
 endfunction
 
-// Whether output r of step t is sent
-function automatic bit transmitted(input coded_frame_t frame, input int t, input int r);
+// Whether output r of step t of a level is sent
+function automatic bit transmitted(input coded_frame_t frame, input int level, input int t, input int r);
     if (t < frame.steps_a)
         return frame.pattern_a[4 * (t % frame.period_a) + r];
-    if (t < frame.steps_a + frame.steps_b)
+    if (t < frame.steps_a + frame.steps_b[level])
         return frame.pattern_b[4 * ((t - frame.steps_a) % frame.period_b) + r];
-    return frame.tail[4 * (t - frame.steps_a - frame.steps_b) + r];
+    return frame.tail[level][4 * (t - frame.steps_a - frame.steps_b[level]) + r];
 endfunction
 
 // A component value from the level bits of one channel bit
@@ -133,10 +135,10 @@ task automatic add_coded_frame(input coded_frame_t frame, output int index);
         register = '0;
         count    = 0;
         count_a  = 0;
-        for (int t = 0; t < frame.steps_a + frame.steps_b + 6; t++) begin
-            register = {(t < frame.steps_a + frame.steps_b) ? coded_info[level][t] : 1'b0, register[6:1]};
+        for (int t = 0; t < frame.steps_a + frame.steps_b[level] + 6; t++) begin
+            register = {(t < frame.steps_a + frame.steps_b[level]) ? coded_info[level][t] : 1'b0, register[6:1]};
             for (int r = 0; r < 4; r++)
-                if (transmitted(frame, t, r)) begin
+                if (transmitted(frame, level, t, r)) begin
                     if (count < 16384)
                         coded_bits[level][count] = ^(register & GENERATORS[r]);
                     count++;
@@ -168,24 +170,25 @@ endtask
 function automatic void random_info(input coded_frame_t frame);
     for (int level = 0; level < 3; level++)
         for (int t = 0; t < 16384; t++)
-            coded_info[level][t] = (t < frame.steps_a + frame.steps_b) ? 1'($urandom) : 1'b0;
+            coded_info[level][t] = (t < frame.steps_a + frame.steps_b[level]) ? 1'($urandom) : 1'b0;
 endfunction
 
 // Rate 1/2 over one part, with a tail of six two-bit steps
 function automatic coded_frame_t half_rate_frame(input int modulation, input int cells);
     coded_frame_t frame;
-    frame.modulation = modulation;
-    frame.iterations = 0;
-    frame.cells      = cells;
-    frame.cells_a    = 0;
-    frame.steps_a    = 0;
-    frame.steps_b    = cells - 6;
-    frame.period_a   = 1;
-    frame.pattern_a  = 32'h3;
-    frame.period_b   = 1;
-    frame.pattern_b  = 32'h3;
-    frame.tail       = 24'h333333;
-    frame.pass1_use  = '0;
+    frame.modulation   = modulation;
+    frame.iterations   = 0;
+    frame.metric_shift = 0;
+    frame.cells        = cells;
+    frame.cells_a      = 0;
+    frame.steps_a      = 0;
+    frame.steps_b      = '{cells - 6, cells - 6, cells - 6};
+    frame.period_a     = 1;
+    frame.pattern_a    = 32'h3;
+    frame.period_b     = 1;
+    frame.pattern_b    = 32'h3;
+    frame.tail         = '{24'h333333, 24'h333333, 24'h333333};
+    frame.pass1_use    = '0;
     return frame;
 endfunction
 
@@ -206,8 +209,27 @@ task automatic add_short_segments_frame(output int index);
     frame.cells_a   = 8;
     frame.steps_a   = 4;
     frame.pattern_a = 32'hF;
-    frame.steps_b   = 1;
+    frame.steps_b   = '{1, 1, 1};
     frame.pattern_b = 32'hF;
+    random_info(frame);
+    add_coded_frame(frame, index);
+endtask
+
+// 40 cells of 64-QAM whose last three output segments are short: part A
+// gives each level 62 information bits at rate 1, and part B four, four and
+// three before tails of 14, 14 and 15 bits. The three parts B straddle the
+// end of the first decision word and come out back to back at the frame's
+// end, where the stream has no long part left to read ahead in.
+task automatic add_short_tail_frame(output int index);
+    coded_frame_t frame;
+    frame              = half_rate_frame(2, 40);
+    frame.metric_shift = 1;
+    frame.cells_a      = 31;
+    frame.steps_a      = 62;
+    frame.pattern_a    = 32'h1;
+    frame.steps_b      = '{4, 4, 3};
+    frame.pattern_b    = 32'h1;
+    frame.tail         = '{24'h333377, 24'h333377, 24'h333777};
     random_info(frame);
     add_coded_frame(frame, index);
 endtask
@@ -234,8 +256,8 @@ task automatic add_spill_frames(output int first, output int second);
 
     frame            = half_rate_frame(1, 33);
     frame.iterations = 1;
-    frame.steps_b    = 26;
-    frame.tail       = 24'hF33333;
+    frame.steps_b    = '{26, 26, 26};
+    frame.tail       = '{24'hF33333, 24'hF33333, 24'hF33333};
     frame.pass1_use  = 9'b000_001_000;
     second           = open_frame(frame);
     for (int n = 0; n < 32; n++)

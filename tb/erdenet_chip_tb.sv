@@ -356,8 +356,10 @@ module erdenet_chip_tb;
             load_case(second_case_name);
         if (context_text == "qam")
             add_spill_frames(first, second);
-        if (context_text == "parts")
+        if (context_text == "parts") begin
             add_short_segments_frame(first);
+            add_short_tail_frame(second);
+        end
         case_frames = frame_count;
         plan_frames(frame_count);
         if (case_frames == 1) begin
@@ -1140,6 +1142,92 @@ module erdenet_chip_tb;
         expect_status(16'hFFFF, 16'h0001, "STATUS at the end");
         spi_expect(REG_FRAMES_DECODED, 16'hFFFF, 16'h0000, "FRAMES_DECODED at the end");
         check_staging("at the end");
+        test_spi_across_reset();
+    endtask
+
+    // SPI writes begun while rst_n is low must write nothing. The first is a
+    // whole write of PATTERN_A_LOW of level 0, released 300 ns before its
+    // first rising edge of spi_sck. The others are 27-bit transfers released
+    // 40 ns before the first, second and third edge; counted from the second,
+    // third or fourth bit they would write CELLS, PERIODS of level 0 and
+    // PATTERN_A_HIGH of level 2. Each is followed by a transaction that
+    // starts as soon as the gap allows, which must be answered.
+    localparam logic [26:0] ACROSS_RESET_WORD = 27'h475BD7;
+    localparam logic [6:0]  ACROSS_RESET_ADDRESSES [5] = '{7'h11, 7'h23, 7'h24, 7'h47, 7'h08};
+
+    task automatic reset_with_spi_write(input logic [26:0] word, input int length, input real release_ns,
+                                        input real first_edge_ns, input string context_text);
+        monitor_enabled = 1'b0;
+        begin_reset_window();
+        rst_n = 1'b0;
+        repeat (10)
+            @(posedge clk);
+        spi_write_across_reset(word, length, release_ns, first_edge_ns);
+        monitor_enabled = 1'b1;
+        end_reset_window();
+        new_flow();
+        foreach (ACROSS_RESET_ADDRESSES[i])
+            spi_expect(ACROSS_RESET_ADDRESSES[i], 16'hFFFF, 16'h0000,
+                       $sformatf("%s: register 0x%02h", context_text, ACROSS_RESET_ADDRESSES[i]));
+        expect_status(16'hFFFF, 16'h0001, {context_text, ": STATUS"});
+    endtask
+
+    task automatic test_spi_across_reset();
+        reset_with_spi_write(27'(24'h24637A), 24, 50.0, 350.0, "write begun in reset");
+        for (int edge_index = 0; edge_index < 3; edge_index++)
+            reset_with_spi_write(ACROSS_RESET_WORD, 27, 60.0 + 100.0 * edge_index, 100.0,
+                                 $sformatf("27-bit write released before rising edge %0d", edge_index + 1));
+    endtask
+
+    // In test mode the output port registers and out_clk run on clk, with
+    // scan_en low for capture as well as high for shift. Out of test mode
+    // out_clk is clk divided by four again.
+    task automatic expect_out_clk_follows_clk(input string context_text);
+        int misses;
+        misses = 0;
+        repeat (4)
+            @(posedge clk);
+        repeat (16) begin
+            @(posedge clk);
+            #(0.3 * clk_period_ns);
+            if (out_clk !== 1'b1)
+                misses++;
+            @(negedge clk);
+            #(0.3 * clk_period_ns);
+            if (out_clk !== 1'b0)
+                misses++;
+        end
+        if (misses != 0)
+            fail($sformatf("%s: out_clk did not follow clk in %0d of 32 half cycles", context_text, misses));
+    endtask
+
+    task automatic test_test_mode_clock();
+        real rise_ns;
+        real core_cycles;
+
+        watchdog_ns     = $realtime + 100000.0;
+        monitor_enabled = 1'b0;
+        @(negedge clk);
+        test_mode = 1'b1;
+        scan_en   = 1'b0;
+        expect_out_clk_follows_clk("test_mode high, scan_en low");
+        @(negedge clk);
+        scan_en = 1'b1;
+        expect_out_clk_follows_clk("test_mode high, scan_en high");
+        @(negedge clk);
+        scan_en   = 1'b0;
+        test_mode = 1'b0;
+
+        // Four core cycles an out_clk cycle once test mode is off. The mux
+        // may pass a short pulse as test_mode falls, so a few cycles go first.
+        repeat (3)
+            @(posedge out_clk);
+        rise_ns = $realtime;
+        @(posedge out_clk);
+        core_cycles = ($realtime - rise_ns) / clk_period_ns;
+        if (core_cycles < 3.99 || core_cycles > 4.01)
+            fail($sformatf("out_clk period is %0.2f core cycles after test mode, not 4", core_cycles));
+        chip_reset();
     endtask
 
     // Main sequence
@@ -1189,6 +1277,7 @@ module erdenet_chip_tb;
             "bist":         test_bist();
             "jtag":         test_jtag();
             "registers":    test_registers();
+            "test_clock":   test_test_mode_clock();
             default:        fail($sformatf("no test named %s", test_name));
         endcase
 

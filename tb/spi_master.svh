@@ -106,3 +106,35 @@ task automatic wait_status_bit(input int bit_index, input logic wanted);
             break;
     end
 endtask
+
+// A write whose spi_cs_n falls while rst_n is low. rst_n rises release_ns
+// after spi_cs_n falls, and the first rising edge of spi_sck comes
+// first_edge_ns after it. The word's top bit of length goes first.
+task automatic spi_write_across_reset(input logic [26:0] word, input int length, input real release_ns,
+                                      input real first_edge_ns);
+    spi_lock();
+    spi_cs_n = 1'b0;
+    fork
+        begin
+            #(release_ns);
+            rst_n = 1'b1;
+        end
+        begin
+            #(first_edge_ns - SPI_HALF_NS);
+            for (int index = 0; index < length; index++) begin
+                spi_mosi = word[length - 1 - index];
+                #(SPI_HALF_NS);
+                if (spi_miso !== 1'b0)
+                    fail($sformatf("spi_miso is %b at bit %0d of a write begun in reset", spi_miso, index));
+                spi_sck = 1'b1;
+                #(SPI_HALF_NS);
+                spi_sck = 1'b0;
+            end
+        end
+    join
+    #(SPI_HALF_NS);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(SPI_GAP_NS);
+    spi_busy = 1'b0;
+endtask

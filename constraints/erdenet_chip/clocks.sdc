@@ -19,19 +19,19 @@ if {$chip_mode in {func shift capture flow}} {
 
 # Output stream clock
 # The output stream's clock_mux passes clk divided by four, or clk itself in
-# scan shift, where its select (test_mode and scan_en) is high. In capture
-# the port registers run on the divided clock at its functional rate, as in
-# func. out_clk_div is defined on that cell's output and out_clk is its copy
-# forwarded on the pin, so data and clock leave on one edge pair.
+# test mode, where its select (test_mode) is high. In shift and capture the
+# port registers therefore run on clk with the rest of their chains, and
+# out_clk follows clk. out_clk_div is defined on that cell's output and
+# out_clk is its copy forwarded on the pin, so data and clock leave on one
+# edge pair.
 set stream_clock_cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *output_stream*u_cell]
 if {[llength $stream_clock_cell] != 1} {
     error "clocks.sdc: expected one clock_mux cell in the output stream, found [llength $stream_clock_cell]"
 }
 set stream_clock_pin [get_pins -of_objects $stream_clock_cell -filter "direction == output"]
-set stream_period [expr {$chip_mode in {func capture flow} ? 4 * $core_period : $core_period}]
+set stream_period [expr {$chip_mode in {func flow} ? 4 * $core_period : $core_period}]
 switch $chip_mode {
     func -
-    capture -
     flow {
         if {$chip_mode eq "flow"} {
             # The flow leaves test_mode free but times the divided clock as in
@@ -41,7 +41,8 @@ switch $chip_mode {
         create_generated_clock -name out_clk_div -source [get_ports clk] -divide_by 4 $stream_clock_pin
         create_generated_clock -name out_clk -source $stream_clock_pin -master_clock out_clk_div -divide_by 1 [get_ports out_clk]
     }
-    shift {
+    shift -
+    capture {
         create_generated_clock -name out_clk -source $stream_clock_pin -master_clock clk -divide_by 1 [get_ports out_clk]
     }
     mbist -

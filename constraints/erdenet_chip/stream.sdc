@@ -1,6 +1,7 @@
 # Output stream against the forwarded out_clk
-# The port registers launch on out_clk_div and the receiver captures on the
-# next rising edge of out_clk, leaving it 45% of the out_clk period.
+# The port registers launch on out_clk_div, or on clk in capture, and the
+# receiver captures on the next rising edge of out_clk, leaving it 45% of the
+# out_clk period.
 
 set stream_outputs [get_ports {out_data[*] out_valid out_frame_start}]
 set stream_flags [get_ports {out_valid out_frame_start}]

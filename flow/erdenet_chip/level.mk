@@ -112,12 +112,15 @@ erdenet_chip-8_cts: erdenet_chip-6_detail_place
 
 
 # Hold of the divided clock, one fast-corner session a mode
+# In shift and capture the output port registers run on clk through the
+# stream's clock mux, which the flow's own mode holds on the divided clock.
 .PHONY: erdenet_chip-8_hold
 erdenet_chip-8_hold: erdenet_chip-8_cts
 	@$(erdenet_chip_ENV) $(STAGE) erdenet_chip 8_hold 8_cts $(erdenet_chip_BUILD)/8_hold.odb \
 	    $(erdenet_chip_INPUTS) flow/erdenet_chip/hold_fast.tcl $(erdenet_chip_FINISHING) \
 	    -- bash -c 'FLOW_HOLD_MODE=func FLOW_HOLD_FROM=8_cts FLOW_HOLD_TO=8_hold_func $(OPENROAD) flow/erdenet_chip/hold_fast.tcl && \
-	        FLOW_HOLD_MODE=shift FLOW_HOLD_FROM=8_hold_func FLOW_HOLD_TO=8_hold $(OPENROAD) flow/erdenet_chip/hold_fast.tcl'
+	        FLOW_HOLD_MODE=shift FLOW_HOLD_FROM=8_hold_func FLOW_HOLD_TO=8_hold_shift $(OPENROAD) flow/erdenet_chip/hold_fast.tcl && \
+	        FLOW_HOLD_MODE=capture FLOW_HOLD_FROM=8_hold_shift FLOW_HOLD_TO=8_hold $(OPENROAD) flow/erdenet_chip/hold_fast.tcl'
 
 .PHONY: erdenet_chip-9_route_global
 erdenet_chip-9_route_global: erdenet_chip-8_hold

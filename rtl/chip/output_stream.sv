@@ -2,7 +2,8 @@
 // and part lengths, reads the information bits from the decision memories in
 // multiplex-frame order (part A of each level, then part B), packs them into
 // bytes with the first bit in bit 7 and sends one byte every four clk cycles.
-// The port registers run on the divided clock that this unit generates.
+// The port registers run on the divided clock that this unit generates, and
+// on clk in test mode.
 module output_stream (
     input  logic              clk,
     input  logic              rst_n,
@@ -188,14 +189,19 @@ module output_stream (
     logic        extract;
 
     // Byte queue state, declared here for the extraction condition
-    logic [1:0]  queue_count;
+    localparam int QUEUE_BYTES = 8;
+
+    logic [3:0]  queue_count;
+    logic        queue_full;
     logic        queue_push;
     logic        queue_pop;
-    logic [7:0]  queue_entry [2];
+    logic [7:0]  queue_entry [QUEUE_BYTES];
+
+    assign queue_full = queue_count == 4'(QUEUE_BYTES);
 
     assign word_left  = {1'b0, word_last} - {1'b0, word_position} + 6'd1;
     assign take_count = (word_left > 6'd4) ? 3'd4 : word_left[2:0];
-    assign extract    = word_valid & (queue_count != 2'd2);
+    assign extract    = word_valid & ~queue_full;
     assign word_done  = extract & (word_left <= 6'd4);
     assign load_word  = landed & (~word_valid | word_done);
 
@@ -243,7 +249,7 @@ module output_stream (
 
     // Everything read and shifted, only the partial byte may be left
     assign all_read      = output_active & (fetch_state == IDLE) & ~in_flight & ~landed & ~word_valid;
-    assign flush         = all_read & (partial_count != '0) & (queue_count != 2'd2);
+    assign flush         = all_read & (partial_count != '0) & ~queue_full;
     assign producer_done = all_read & (partial_count == '0);
     assign queue_push    = (extract & merged_count[3]) | flush;
 
@@ -261,8 +267,8 @@ module output_stream (
     end
 
     // Byte queue
-    logic       queue_read;
-    logic       queue_write;
+    logic [2:0] queue_read;
+    logic [2:0] queue_write;
     logic [7:0] queue_data;
 
     assign queue_data = flush ? partial : merged[11:4];
@@ -273,12 +279,12 @@ module output_stream (
             queue_read  <= 1'b0;
             queue_write <= 1'b0;
         end else begin
-            queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+            queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
             if (queue_push) begin
-                queue_write <= ~queue_write;
+                queue_write <= queue_write + 3'd1;
             end
             if (queue_pop) begin
-                queue_read <= ~queue_read;
+                queue_read <= queue_read + 3'd1;
             end
         end
     end
@@ -305,16 +311,21 @@ module output_stream (
 
     assign divided = phase[1];
 
+    // In test mode the port registers shift and capture on clk with the rest
+    // of their chains, whatever scan_en says.
     clock_mux u_clock_mux (
         .clk_0   (divided),
         .clk_1   (clk),
-        .select  (test_mode & scan_en),
+        .select  (test_mode),
         .clk_out (out_clk_div)
     );
 
     // Frame sequence
-    // Streaming starts with two bytes queued, or fewer if that is the whole
-    // frame, so the reads at a segment change never leave the port waiting.
+    // Streaming starts with the queue full, or with the whole frame queued if
+    // it is shorter. The reads fall behind the port's two bits a cycle only at
+    // a word holding fewer than four bits of its segment, by at most three
+    // bits, and at an empty segment, by two. A frame has at most nine such
+    // words and six segments, so the queue's 64 bits cover every sequence.
     logic       streaming;
     logic       first_byte;
     logic       last_sent;
@@ -323,7 +334,7 @@ module output_stream (
     logic       next_start;
     logic       send;
 
-    assign send      = (phase == 2'd3) & (streaming | (queue_count == 2'd2) | producer_done) & output_active
+    assign send      = (phase == 2'd3) & (streaming | queue_full | producer_done) & output_active
                      & (queue_count != '0);
     assign queue_pop = send;
 
@@ -352,7 +363,7 @@ module output_stream (
                     next_data  <= queue_entry[queue_read];
                     streaming  <= 1'b1;
                     first_byte <= 1'b0;
-                    last_sent  <= producer_done & (queue_count == 2'd1);
+                    last_sent  <= producer_done & (queue_count == 4'd1);
                 end else if (output_active && producer_done && queue_count == '0) begin
                     last_sent <= 1'b1;
                 end

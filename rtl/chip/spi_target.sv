@@ -33,9 +33,9 @@ module spi_target (
         .data_out (sck_sync)
     );
 
-    // Select resets to idle. A transaction already running when reset ends
-    // loses the SCK edges sampled in reset, so it never reaches a write.
-    sync_two_flop #(.RESET_VALUE(1'b1)) u_cs_n_sync (
+    // The select synchronizer runs through reset, so that at the release it
+    // shows whether a transaction had already begun.
+    sync_two_flop #(.FREE_RUNNING(1'b1)) u_cs_n_sync (
         .clk      (clk),
         .rst_n    (rst_n),
         .data_in  (spi_cs_n),
@@ -67,11 +67,24 @@ module spi_target (
         end
     end
 
+    // Select seen high since reset
+    // A transaction that began before the release is ignored up to its end,
+    // since its first bits were lost in reset.
+    logic idle_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_seen <= 1'b0;
+        end else if (!selected) begin
+            idle_seen <= 1'b1;
+        end
+    end
+
     // Bit counter
     logic [4:0] bit_count;
     logic       bit_taken;
 
-    assign bit_taken = selected & sck_rise & (bit_count != FRAME_BITS);
+    assign bit_taken = selected & idle_seen & sck_rise & (bit_count != FRAME_BITS);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
