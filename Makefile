@@ -76,6 +76,19 @@ ci-bench: | $(BUILD_DIR)
 	    $(SIGNOFF) run signoff/$(level).toml $($(level)_CI_DEFINES) --only $(CI_BENCH_GROUPS) --out $(BUILD_DIR)/ci/$(level)-bench &&, \
 	    echo "ci-bench: $(level) has no designs/$(level).json yet, no bench to run" &&)) true
 
+# Output stream unit check
+# Frames of every shape of part lengths through output_stream alone, and the
+# same with the start condition planted back to two queued bytes, which
+# must fail.
+.PHONY: check-output-stream check-output-stream-fault
+check-output-stream:
+	scripts/output_stream/check.sh $(BUILD_DIR)/checks/output_stream
+
+check-output-stream-fault:
+	scripts/output_stream/check.sh $(BUILD_DIR)/checks/output_stream_fault --plant
+
+CI_STEPS += check-output-stream check-output-stream-fault
+
 # Project checks
 # The checks that the sign-off command does not make, each with a run on a
 # planted fault that must fail. They read the final databases and netlists.

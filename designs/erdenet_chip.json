@@ -67,8 +67,7 @@
       "reset_decode": "+test=reset_decode +case=alternate +seed=9",
       "bist": "+test=bist +case=qam4 +seed=10",
       "jtag": "+test=jtag +seed=11 +sram_coupling=cell_store.2 +sram_stuck_zero=metric_store.1,decision_store.0 +sram_stuck=1189",
-      "registers": "+test=registers +seed=12",
-      "test_clock": "+test=test_clock +seed=13"
+      "registers": "+test=registers +seed=12"
     }
   },
   "spec": "doc/specification.rst",

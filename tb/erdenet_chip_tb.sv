@@ -953,6 +953,9 @@ module erdenet_chip_tb;
         tap_mbist_status(status);
         if (status !== 15'h0000)
             fail($sformatf("MBIST_STATUS reads 0x%04h after rst_n", status));
+
+        // The output port registers' clock in test mode
+        test_test_mode_clock();
     endtask
 
     // MBIST_STATUS bits of a list of faulty SRAM copies, named UNIT.COPY
@@ -1205,7 +1208,6 @@ module erdenet_chip_tb;
         real rise_ns;
         real core_cycles;
 
-        watchdog_ns     = $realtime + 100000.0;
         monitor_enabled = 1'b0;
         @(negedge clk);
         test_mode = 1'b1;
@@ -1277,7 +1279,6 @@ module erdenet_chip_tb;
             "bist":         test_bist();
             "jtag":         test_jtag();
             "registers":    test_registers();
-            "test_clock":   test_test_mode_clock();
             default:        fail($sformatf("no test named %s", test_name));
         endcase
 
