@@ -50,25 +50,27 @@ A cell is transferred on each rising edge of ``link_clk`` at which
 ``link_valid`` is high. ``link_frame_start`` is high with the first cell of
 a frame. ``link_ready`` is registered on ``link_clk``. The front end may send
 at most four more cells after it first samples ``link_ready`` low, and the
-chip takes all of them. The FIFO has 16 entries, and a head register on the
-core clock side holds the next cell for the loader. The chip drives
-``link_ready`` low while fewer than seven of the 16 entries are free, which
-covers the four cells of skid, the cell in the pad register, the cell on the
-link in the same cycle and the synchronizer's delay. The head register is
-not counted, so a cell waiting there (a frame start held for its commit, for
-example) lets one more cell in before ``link_ready`` falls.
+chip takes all of them, on any link cycles while ``link_ready`` stays low.
+The FIFO has 16 entries, and a head register on the core clock side holds
+the next cell for the loader. The chip drives ``link_ready`` low while fewer
+than seven of the 16 entries are free, which covers the four cells of skid,
+the cell in the pad register, the cell on the link in the same cycle and the
+synchronizer's delay. The head register is not counted, so a cell waiting
+there (a frame start held for its commit, for example) lets one more cell
+in before ``link_ready`` falls.
 
 A cell that arrives while the FIFO is full is lost and sets ``OVERFLOW``.
 ``link_ready`` is low while the link path or the decode path is in reset.
-After ``rst_n``, after either reset bit and after memory BIST it stays low
-until a commit is pending.
+After ``rst_n``, a reset bit or memory BIST it stays low until a commit is
+pending, and a cell sent before ``link_ready`` rises is lost.
 
 Output stream
 -------------
 
-``out_clk`` is ``clk`` divided by 4. The chip launches ``out_data``,
-``out_valid`` and ``out_frame_start`` on the rising edge of the divided
-clock and forwards the clock itself on ``out_clk``, so the receiver
+``out_clk`` is ``clk`` divided by 4. It stops low while the decode path is
+in reset (``rst_n``, ``DECODE_RESET`` or memory BIST). The chip launches
+``out_data``, ``out_valid`` and ``out_frame_start`` on the rising edge of the
+divided clock and forwards the clock itself on ``out_clk``, so the receiver
 captures on the next rising edge of ``out_clk``. One byte leaves every
 ``out_clk`` cycle while a frame is streaming, and ``out_valid`` is low
 between frames. ``out_frame_start`` is high with the first byte of a frame.
@@ -94,23 +96,23 @@ Between transactions ``spi_cs_n`` stays high for at least 100 ns.
 Registers
 ---------
 
-Registers are 16 bits wide. Bits that a table does not list read 0, and
-addresses that no table lists read 0 and ignore writes. All registers hold
+Registers are 16 bits wide. Bits that a table does not list read 0 and
+ignore writes, and so do addresses that no table lists. All registers hold
 their reset value after ``rst_n``. Neither path reset changes a register,
 except that it clears a pending commit (see "Configuration sets").
 
 Control and status
 ^^^^^^^^^^^^^^^^^^
 
-=======  ==================  ======  =======  ===================================================
-address  name                access  reset    content
-=======  ==================  ======  =======  ===================================================
-0x00     ``CHIP_ID``         R       0xE3C1   chip identification
-0x01     ``RESET_CONTROL``   RW      0x0000   bit 0 ``LINK_RESET``, bit 1 ``DECODE_RESET``
-0x02     ``COMMAND``         W       0x0000   bit 0 ``COMMIT``, bit 1 ``CLEAR_STATUS``
-0x03     ``STATUS``          R       0x0001   see below
-0x04     ``FRAMES_DECODED``  R       0x0000   frames whose last byte has left, modulo 65,536
-=======  ==================  ======  =======  ===================================================
+=======  ==================  ==========  =======  ===================================================
+address  name                access      reset    content
+=======  ==================  ==========  =======  ===================================================
+0x00     ``CHIP_ID``         R           0xE3C1   chip identification
+0x01     ``RESET_CONTROL``   RW          0x0000   bit 0 ``LINK_RESET``, bit 1 ``DECODE_RESET``
+0x02     ``COMMAND``         W, reads 0  0x0000   bit 0 ``COMMIT``, bit 1 ``CLEAR_STATUS``
+0x03     ``STATUS``          R           0x0001   see below
+0x04     ``FRAMES_DECODED``  R           0x0000   frames whose last byte has left, modulo 65,536
+=======  ==================  ==========  =======  ===================================================
 
 While a reset bit is 1 its path is held in reset. Writing ``COMMAND`` with
 ``CLEAR_STATUS`` set clears every sticky bit of ``STATUS``.
@@ -120,8 +122,12 @@ bit    name                  kind    set when
 =====  ====================  ======  ===============================================================
 0      ``STAGING_FREE``      level   the staging set can be written and committed
 1      ``OVERFLOW``          sticky  a cell arrived at a full FIFO and was lost
-2      ``FRAMES_DROPPED``    sticky  a path reset or memory BIST discarded a frame that was loaded or decoding
-3      ``COMMIT_CANCELLED``  sticky  a path reset cleared a pending commit
+2      ``FRAMES_DROPPED``    sticky  ``DECODE_RESET`` or memory BIST found a frame loading, loaded,
+                                     decoding or streaming out, ``LINK_RESET`` dropped the frame
+                                     being loaded, or a frame start cut the open frame short. A
+                                     frame whose start still waits at the head of the FIFO does not
+                                     count.
+3      ``COMMIT_CANCELLED``  sticky  a reset bit or memory BIST cancelled a pending commit
 4      ``WRITE_REJECTED``    sticky  a staging write or commit came while the staging set was pending
 5      ``FRAME_SHORT``       sticky  a frame start came before the open frame had all its cells
 6      ``CELLS_DISCARDED``   sticky  cells arrived with no frame open
@@ -190,37 +196,45 @@ Reset and ordering rules
 ------------------------
 
 ``rst_n`` resets the whole chip asynchronously, and each clock domain leaves
-reset through its own synchronizer. The TAP also resets through
-Test-Logic-Reset. With ``test_mode`` high every domain's reset comes straight
-from ``rst_n`` and the reset bits of ``RESET_CONTROL`` have no effect.
+reset through its own synchronizer. ``rst_n`` must stay low for at least
+10 ns. The TAP also resets through Test-Logic-Reset. With ``test_mode`` high
+every domain's reset comes straight from ``rst_n`` and the reset bits of
+``RESET_CONTROL`` have no effect.
 
 ==============================  ====================================================================
 event                           outcome
 ==============================  ====================================================================
 ``LINK_RESET`` set              Both FIFO sides and their synchronizers are cleared, ``link_ready``
-                                falls, a pending commit is cancelled (``COMMIT_CANCELLED``), and the
-                                frame being loaded is dropped (``FRAMES_DROPPED``). Frames already
-                                loaded or decoding go on.
+                                falls, and the frame being loaded is dropped (``FRAMES_DROPPED``).
+                                Frames already loaded or decoding go on. A commit that is pending
+                                when the bit is set is cancelled (``COMMIT_CANCELLED``). A commit
+                                written while the bit is set stays pending.
 ``DECODE_RESET`` set            The FIFO, loader, banks, scheduler, engines and output stream are
-                                cleared, ``out_valid`` falls, a pending commit is cancelled, and
-                                every frame in the chip is dropped (``FRAMES_DROPPED``).
+                                cleared, ``out_valid`` falls, and every frame in the banks or the
+                                output stream is dropped (``FRAMES_DROPPED``). A commit that is
+                                pending when the bit is set is cancelled (``COMMIT_CANCELLED``). A
+                                commit written while the bit is set stays pending.
 either reset bit cleared        ``link_ready`` rises once both FIFO sides are out of reset and a
                                 commit is pending. The loader drops cells up to the next
                                 ``link_frame_start`` (``CELLS_DISCARDED``).
-first cell after reset          Taken only if ``link_ready`` was high. A cell sent while it is
-                                low is lost and sets ``OVERFLOW`` only if the FIFO is full.
+first cell after reset          The first cell taken is the first one sent after ``link_ready``
+                                has risen. Every cell sent before that is lost without setting
+                                ``OVERFLOW``.
 SPI access during decode        Only the staging set changes, and the decoding frame keeps the set
                                 of its bank. The order of writes and frames is free.
 SPI access after ``rst_n``      Registers answer from the first transaction that starts after the
                                 clock domain leaves reset. During reset ``spi_miso`` is low.
 frame start during a sweep      The loader opens the other bank if it is free and a commit is
                                 pending, else the frame start waits.
-frame start before the open     The open frame is dropped (``FRAME_SHORT``, ``FRAMES_DROPPED``) and
-frame is complete               its bank is freed, then the new frame is handled as above.
-BIST start                      The decode path is held and reset, every frame in the chip is
-                                dropped (``FRAMES_DROPPED``), a pending commit is cancelled
-                                (``COMMIT_CANCELLED``), and the decode path restarts when BIST
-                                ends. ``link_ready`` stays low until the next commit.
+early frame start               A frame start that comes before the open frame is complete drops
+                                that frame (``FRAME_SHORT``, ``FRAMES_DROPPED``) and frees its bank.
+                                The new frame is then handled as above.
+BIST start                      The decode path is held and reset, every frame in the banks or the
+                                output stream is dropped (``FRAMES_DROPPED``), and the decode path
+                                restarts when BIST ends. A commit that is pending when BIST starts
+                                is cancelled (``COMMIT_CANCELLED``). A commit written while BIST
+                                runs stays pending, and ``link_ready`` then rises once BIST has
+                                ended. Otherwise it stays low until the next commit.
 ==============================  ====================================================================
 
 TAP
@@ -230,7 +244,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture
 value 0101) and no boundary-scan register. TDI and TMS are sampled on the
 rising edge of ``tck`` and TDO changes on the falling edge. The tester
 changes TDI and TMS on the falling edge and strobes TDO just before the next
-falling edge.
+falling edge. After ``rst_n`` the TAP ignores the first two rising edges of
+``tck``, because its reset is released through a synchronizer on ``tck``.
 
 =============  ====  =========  ==============================================================
 instruction    code  DR length  content
@@ -248,4 +263,5 @@ survivor memories). Engines that the chip does not build read as passed.
 
 Memory BIST runs March C- over all memories at the core clock. ``done``
 rises when every memory has finished and stays high until the next start
-or reset. A start while BIST runs is ignored.
+or ``rst_n``. Test-Logic-Reset and the reset bits leave it unchanged. A
+start while BIST runs is ignored.

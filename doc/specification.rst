@@ -302,7 +302,8 @@ interface                   budget
 link inputs                 40 - 26.0 = 14 ns for pad, clock tree and capture, and hold against
                             the 1.0 ns minimum input delay. The ``link_clk`` tree has at most
                             3.5 ns of insertion delay.
-``link_ready``              40 - 26.0 = 14 ns into 10 pF, of which a 16 mA pad takes about 9 ns
+``link_ready``              40 - 26.0 = 14 ns into 10 pF, of which the 16 mA pad takes 4.3 ns at
+                            the slow corner
 ``out_*`` to ``out_clk``    38.832 x 0.55 = 21.36 ns, less the skew between the data pads and the
                             forwarded clock's pad
 TAP pins                    45 ns in and out, counted from the falling edge of ``tck``, which
@@ -313,9 +314,9 @@ SPI pins                    asynchronous, at most one core period to the first s
 
 The TAP changes ``tdo`` on the falling edge of ``tck`` as IEEE 1149.1
 requires, and the tester changes ``tdi`` and ``tms`` on the falling edge.
-Counted from the rising edge, ``tdo`` would have only 5 ns, of which the
-10 pF pad alone takes 4.2 ns at the slow corner. The test-mode note gives
-the tester's strobe window.
+Counted from the rising edge, ``tdo`` would have only 5 ns, hardly more
+than its 16 mA pad alone takes into 10 pF (see ``link_ready`` above). The
+test-mode note gives the tester's strobe window.
 
 =========================  ========================================================
 reset                      holds in reset
@@ -555,9 +556,10 @@ One commit per frame
    is free. Meanwhile the FIFO fills and ``link_ready`` falls.
 
 Reset and commit
-   A link-path or decode-path reset cancels a pending commit, reports it in
-   ``STATUS`` (``COMMIT_CANCELLED``) and keeps ``link_ready`` low until the
-   next commit.
+   Setting a reset bit or starting memory BIST cancels a commit that is
+   already pending and reports it in ``STATUS`` (``COMMIT_CANCELLED``). A
+   commit written while the reset lasts stays pending. ``link_ready`` stays
+   low until the reset has ended and a commit is pending.
 
 RTL freeze
 ----------
