@@ -157,7 +157,7 @@ Rows closed at global route or by a bench name their own run.
      - high
      - A lockup latch at the last engine scan output launches on the falling
        edge of the 40 ns shift clock, which leaves 20 - 16 = 4 ns against the
-       40% output delay, while pad, tree and latch take more than 4.2 ns.
+       40% output delay, while pad, tree and latch take more than 4.3 ns.
      - Every chain ends on a rising-edge chip flop beside its ``out_data``
        pad, and latches sit only where a chip flop follows.
      - shift-mode timing in the sign-off run at commit 5117270: output
@@ -190,7 +190,7 @@ Rows closed at global route or by a bench name their own run.
      - medium
      - ``tdo`` launched on the falling edge against a 45 ns output delay
        counted from the rising edge has 5 ns, of which the 10 pF pad alone
-       takes 4.2 ns at the slow corner.
+       takes 4.3 ns at the slow corner.
      - The tester changes ``tdi`` and ``tms`` and strobes ``tdo`` by the
        falling edge, and every TAP budget counts from it, which gives
        ``tdo`` 55 ns. The test-mode note gives the strobe window.

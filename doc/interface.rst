@@ -40,7 +40,7 @@ pin                    dir    side    clock       function
 With ``test_mode`` high, ``link_data[7:0]`` are the scan inputs and
 ``out_data[7:0]`` the scan outputs of chains 0 to 7, and ``scan_en``
 selects shift. ``clk`` and ``link_clk`` then run in phase at the shift
-period. Because every domain's reset comes straight from ``rst_n`` in test
+period, and ``out_clk`` follows ``clk`` in shift and capture. Because every domain's reset comes straight from ``rst_n`` in test
 mode, a scan pattern changes ``rst_n`` only while both clocks are stopped.
 
 Cell link

@@ -279,7 +279,8 @@ clock           source                 period                          domain
 ``tck``         pad, south             100 ns, asynchronous            TAP
 ==============  =====================  ==============================  =======================================
 
-The output port registers run on the divided clock itself. The constraints
+The output port registers run on the divided clock itself, and on ``clk``
+in test mode (see the mode table below). The constraints
 define it as the generated clock ``out_clk_div`` on the clock mux after the
 divider flop, and ``out_clk`` as a generated clock on the pad, so data and
 clock leave on one edge pair.

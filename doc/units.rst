@@ -137,9 +137,9 @@ port                        dir    type            function
 
 The output stream divides ``clk`` by four with a two-bit counter and passes
 the counter's upper bit through a ``clock_mux`` wrapper (``sg13g2_mux2``).
-Its select is ``test_mode`` and ``scan_en`` together, so the output
-registers shift on ``clk`` and capture on the divided clock at its
-functional rate. The constraints define ``out_clk_div`` on that cell's
+Its select is ``test_mode``, so in test mode the output registers shift
+and capture on ``clk`` with the rest of their chains, and ``out_clk``
+follows ``clk``. The constraints define ``out_clk_div`` on that cell's
 output.
 
 Control side
