@@ -3,8 +3,11 @@
 
 The chains are traced in the netlist, then a Verilator bench shifts a flush
 pattern through every chain, loads all ones and unloads them, loads them
-again, pulses rst_n in test mode and unloads the reset values. With --plant
-it instead breaks copies of the netlist and passes only if every copy fails.
+again, pulses rst_n in test mode and unloads the reset values. On the chip
+it then loads a capture pattern and gives one clk pulse with scan_en low,
+which the output port registers at the chains' ends must take. With
+--plant it instead breaks copies of the netlist and passes only if every
+copy fails.
 """
 
 import argparse
@@ -24,6 +27,7 @@ LEVELS = {
         "scan_in": "scan_in[{i}]",
         "scan_out": "scan_out[{i}]",
         "models": [os.path.join(TB, "engine", "survivor_sram_model.sv")],
+        "capture_sources": [],
     },
     "erdenet_chip": {
         "bench": "scan_chip_tb",
@@ -31,6 +35,9 @@ LEVELS = {
         "scan_out": "out_data[{i}]",
         "models": [os.path.join(TB, "engine", "survivor_sram_model.sv"), os.path.join(TB, "sram_1p_check_model.sv"),
                    os.path.join(TB, "sram_1p_1024x64_model.sv"), os.path.join(TB, "sram_1p_512x32_model.sv")],
+        # The output stream's next byte and flags, which the port registers take
+        "capture_sources": [r"u_output_stream\.(next_data\[\d+\]|next_valid|next_start)\$_"],
+        "capture_ends": r"u_output_stream\.out_data\[\d+\]\$_",
     },
 }
 
@@ -54,6 +61,8 @@ def trace(level, netlists, models, folder):
         command += ["--netlist", path]
     for path in models:
         command += ["--cells", path]
+    for pattern in config["capture_sources"]:
+        command += ["--capture-source", pattern]
     log = os.path.join(folder, "trace.log")
     try:
         runner.run(command, log, 600)
@@ -104,8 +113,26 @@ def check(level, netlists, folder):
             details.append("%s miss: chain %d, flop %s, expected %s, seen %s"
                            % (test, chain, flop["path"], match.group(4), match.group(5)))
 
+    details += ["capture miss: " + line[len("SCAN CAPTURE MISS "):] for line in lines
+                if line.startswith("SCAN CAPTURE MISS ")]
+
+    # The capture pattern needs every source flop on a chain and a port register at each chain's end
+    tests = ["flush", "ones", "logical", "reset"]
+    if config["capture_sources"]:
+        tests.append("capture")
+        flops = [element for chain in chains["chains"] for element in chain["elements"] if element["kind"] == "flop"]
+        sources = [element["path"] for element in flops
+                   if any(re.search(pattern, element["path"]) for pattern in config["capture_sources"])]
+        if len(sources) != 10:
+            problems.append("capture: %d source flops on the chains, not the 10 of the output stream's next byte "
+                            "and flags" % len(sources))
+        for index, chain_flops in sorted(flops_by_chain.items()):
+            if not chain_flops or not re.search(config["capture_ends"], chain_flops[-1]["path"]):
+                problems.append("capture: chain %d ends on %s, not on an output port register"
+                                % (index, chain_flops[-1]["path"] if chain_flops else "nothing"))
+
     results = {}
-    for test in ("flush", "ones", "logical", "reset"):
+    for test in tests:
         results[test] = any(re.match(r"SCAN %s .*pass$" % test, line) for line in lines)
         if not results[test]:
             problems.append("%s test %s" % (test, "failed" if any(line.startswith("SCAN %s" % test) for line in lines)
@@ -120,12 +147,13 @@ def check(level, netlists, folder):
     inverted = sum(1 for element in flops if element["rtl_reset_value"] == 1)
     summary = ("%d chains of %s flops (%d in all, %d to %d), %d lockup latches, flush %s, ones %s, "
                "logical ones %s (%d flops with reset value 1 loaded with 0), "
-               "reset %s (%d flops reset, %d without a reset kept 1), %d flops outside the chains, "
+               "reset %s (%d flops reset, %d without a reset kept 1), %s%d flops outside the chains, "
                "%d SRAM datasheet-rule messages while shifting"
                % (len(lengths), "/".join(str(length) for length in lengths), sum(lengths), min(lengths), max(lengths),
                   len(latches), verdict(results["flush"]), verdict(results["ones"]), verdict(results["logical"]),
-                  inverted, verdict(results["reset"]), resettable, len(flops) - resettable, len(chains["plain_flops"]),
-                  counts["sram_rule"]))
+                  inverted, verdict(results["reset"]), resettable, len(flops) - resettable,
+                  ("capture %s, " % verdict(results["capture"])) if "capture" in results else "",
+                  len(chains["plain_flops"]), counts["sram_rule"]))
     # The flops that DR-8 is about, at 1 in the ones and logical-ones loads
     requests = [element["path"] for element in flops if re.search(r"(_reset|_hold)(\[\d+\])?\$_\w+$", element["path"])]
     synchronizers = [element for element in flops if re.search(r"\.(first_stage|second_stage|data_out)\$_", element["path"])]
@@ -245,6 +273,18 @@ def plant_faults(level, netlists, folder):
                        % (chain_index, stage["path"], latch["path"]), moved_stage,
                        [r"chain %d: synchronizer first stage %s feeds latch %s pin D"
                         % (chain_index, re.escape(stage["path"]), re.escape(latch["path"]))]))
+
+    # The output stream's clock mux selected by scan_en, as before it took
+    # test_mode alone: the port registers then miss the capture pulse
+    if level == "erdenet_chip":
+        mux = next((instance for instance in module.instances
+                    if re.search(r"u_output_stream\.u_clock_mux\.u_cell$", instance.name)), None)
+        pad = instances.get("u_pad_south_scan_en")
+        if mux is None or pad is None or "p2c" not in pad.connections:
+            raise runner.CheckFailed("cannot find the output stream's clock mux or the scan_en pad to plant on")
+        selected = set_pin(text, mux.cell, mux.name, "S", pad.connections["p2c"][0])
+        faults.append(("the output stream's clock mux %s selected by scan_en" % mux.name, selected,
+                       [r"capture miss: out_data\[0\] expected 1", r"capture miss: out_clk rose 0 times"]))
 
     # Shift enable and reset, seen only by simulation
     shifted = own_flops(2)[len(own_flops(2)) // 3]

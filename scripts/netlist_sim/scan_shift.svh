@@ -1,6 +1,8 @@
 // Scan shift tests shared by the engine and chip benches
 // The including module declares clk, link_clk, rst_n, scan_in and scan_out and
 // holds test_mode and scan_en high. The chain data come from trace_chains.py.
+// A module that defines SCAN_CAPTURE also declares scan_en and a task
+// capture_test, which runs last.
 
 localparam int CHAINS      = 8;
 localparam int MAX_LENGTH  = 4096;
@@ -170,6 +172,10 @@ initial begin : scan_tests
     rst_n = 1'b1;
     #(100.0);
     unload(3, expect_reset);
+
+`ifdef SCAN_CAPTURE
+    capture_test(folder);
+`endif
 
     if (errors == 0)
         $display("SCAN PASS");

@@ -463,6 +463,8 @@ def main():
     parser.add_argument("--shift", action="append", default=[], help="PORT=VALUE held in shift mode")
     parser.add_argument("--balance-percent", type=float, default=1.0)
     parser.add_argument("--output", required=True, help="folder for chains.json, chains.txt and the bench data")
+    parser.add_argument("--capture-source", action="append", default=[],
+                        help="pattern of the flops loaded with 1 before the capture test, all others 0")
     arguments = parser.parse_args()
 
     errors = []
@@ -577,7 +579,7 @@ def main():
         json.dump({"top": arguments.top, "chains": chains, "errors": errors,
                    "plain_flops": plain, "lengths": lengths}, handle, indent=1)
     if not errors:
-        write_bench_data(chains, arguments.output)
+        write_bench_data(chains, arguments.output, arguments.capture_source)
 
     for line in lines:
         print(line)
@@ -592,18 +594,21 @@ def main():
     return 0
 
 
-def write_bench_data(chains, folder):
-    """Chain lengths, inversions, a load and the expected unloads, for the bench.
+def write_bench_data(chains, folder, capture_sources=()):
+    """Chain lengths, inversions, loads and the expected unloads, for the bench.
 
     Line n of an expectation file holds one hex digit for each of chains 7 to
     0, the bit seen at its scan output before the n-th shift edge of an
-    unload, or 2 beyond the chain's end. Line n of the load file holds the
-    bits shifted in at the n-th edge of a load."""
+    unload, or 2 beyond the chain's end. Line n of a load file holds the
+    bits shifted in at the n-th edge of a load. The capture load, written
+    when capture sources are named, puts 1 into those flops and 0 into all
+    others, as RTL values."""
     longest = max(chain["length"] for chain in chains)
     count = len(chains)
     tables = {name: [["2"] * count for _ in range(longest)]
               for name in ("expect_ones", "expect_logical", "expect_reset")}
     load = [["0"] * count for _ in range(longest)]
+    capture_load = [["0"] * count for _ in range(longest)]
     for chain in chains:
         flops = [element for element in chain["elements"] if element["kind"] == "flop"]
 
@@ -632,6 +637,8 @@ def write_bench_data(chains, folder):
             tables["expect_logical"][sample][column] = str(logical ^ inverted_out[position])
             tables["expect_reset"][sample][column] = str(after_reset ^ inverted_out[position])
             load[longest - 1 - position][column] = str(logical ^ inverted_in[position])
+            source = int(any(re.search(pattern, element["path"]) for pattern in capture_sources))
+            capture_load[longest - 1 - position][column] = str(source ^ element["rtl_reset_value"] ^ inverted_in[position])
 
     with open("%s/lengths.mem" % folder, "w") as handle:
         for chain in chains:
@@ -640,6 +647,8 @@ def write_bench_data(chains, folder):
         for chain in chains:
             handle.write("%x\n" % chain["inverted_total"])
     tables["load_logical"] = load
+    if capture_sources:
+        tables["load_capture"] = capture_load
     for name, table in tables.items():
         with open("%s/%s.mem" % (folder, name), "w") as handle:
             for row in table:
