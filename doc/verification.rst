@@ -176,8 +176,12 @@ run               what it does                                                  
                   read and stray cells in the first cycles after it, and the
                   ``short`` frame and a 4-QAM frame decoded exactly after it.
 ``bist``          memory BIST through the TAP with every engine idle, a frame, BIST   DR-6, DR-7,
-                  again in mid-decode, then a frame. Prints ``FIGURE mbist_cycles``   BIST target
-                  and fails above 40,000.
+                  again in mid-decode, then a frame. Prints ``FIGURE mbist_cycles``   BIST target,
+                  and fails above 40,000. Then ``rst_n`` for 10 to 50 cycles in       chip reset
+                  BIST, once after the engines' own BIST has ended and once while
+                  it runs, so that their clocks stop with the reset. Each time
+                  ``MBIST_STATUS`` must read 0 and a frame must decode exactly,
+                  the second time a 16-QAM frame that restarts both engines.
 ``jtag``          IDCODE after ``rst_n`` and by instruction, IR capture, BYPASS for   DR-13, TAP,
                   every code without an instruction, the register lengths, IR and     BIST faults
                   DR scans that stop in Pause-IR and Pause-DR, scans with nothing
@@ -193,7 +197,7 @@ run               what it does                                                  
                   path resets cancelling a commit
 ================  ==================================================================  ==============
 
-All twelve runs pass, in 22 to 26 s of simulator time together (depending
+All twelve runs pass, in 12 to 15 s of simulator time together (depending
 on the machine's load) of the 40 s that the command allows. The
 ``workload`` run measures ``frame_cycles`` at 130,156 cycles and the
 ``bist`` run memory BIST within 10,594 core cycles. ``rst_n``, both reset
@@ -208,6 +212,30 @@ two cells in flight need all six free entries, and the same ten runs fail.
 With both faults ``backpressure`` also loses the 17th cell of its overflow
 frame. An output stream that reads its bank's live set in place of its copy
 fails only in ``alternate``, at the byte where frame N's first level ends.
+
+SRAM models
+-----------
+
+Both benches replace the kit's SRAM macros with models of our own, which
+behave as the kit's models do and also check the datasheet's rule around
+memory BIST: every memory enable of a macro is low in the cycle before and
+the cycle after its ``A_BIST_EN`` changes. A model judges each edge of the
+memory's clock against the edge before it, and only when the design was
+out of reset at both. ``rst_n`` clears ``A_BIST_EN`` and the BIST memory
+enables in the same instant, which no sequence can order. BIST is then
+abandoned, and after a reset every memory is written before it is read, so
+the rule has nothing to protect there. The check therefore covers the
+changes that the BIST controllers make out of reset.
+
+The macros' pins have no reset, so the models read the design's reset from
+the package ``sram_model_reset``, which every bench that uses them sets from
+its own ``rst_n`` (the chip's pin in the chip bench, the engine's in the
+engine bench). A model also drops its last sample when a reset starts. An
+engine's clock gate closes with the reset, and its survivor memories see
+their next edge only when the engine next decodes. On copies of the RTL in
+which the chip's BIST controller lowers ``A_BIST_EN`` in the cycle after
+its last read, or the engine's BIST lowers it at the end of its March, the
+``bist`` runs of both benches stop at the model's message.
 
 Coverage and mutants
 --------------------
@@ -230,7 +258,7 @@ unless engine 0 starts a second level three cycles later, that it leads
 ``ctl_start`` by two cycles and is low otherwise while the engine is idle,
 that the gate opens only one cycle behind ``ctl_enable``, in BIST or in test
 mode, and that both engines' gates stay closed between frames. It runs the
-``qam``, ``parts``, ``reset_decode`` and ``bist`` cases, in about 2 s of
+``qam``, ``parts``, ``reset_decode`` and ``bist`` cases, in about 4 s of
 simulator time on the RTL. It fails when its probes find fewer than two
 engine gates, as it did on a copy whose probes looked for a wrong instance
 name, and on the mutant described below. The design's own bench stays at the
@@ -288,7 +316,7 @@ clock gate kept its random power-up state, and the bit-reverse buffer's
 assertion fired in mid-decode. CI's RTL runs never simulate the model and
 name the engine's RTL in its place. The chip bench judges its outputs only
 from the release of ``rst_n``, and the SRAM models judge the BIST enable rule
-only once ``A_BIST_EN`` has been low, the state that reset leaves.
+only out of reset (section "SRAM models").
 
 Scripts of our own
 ------------------

@@ -29,17 +29,17 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 # Cell store and metric memories; the bench models check the datasheet's enable rules around BIST
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-model = ["tb/sram_1p_check_model.sv", "tb/sram_1p_1024x64_model.sv"]
+model = ["tb/sram_model_reset.sv", "tb/sram_1p_check_model.sv", "tb/sram_1p_1024x64_model.sv"]
 
 # Decision memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/sram_1p_check_model.sv", "tb/sram_1p_512x32_model.sv"]
+model = ["tb/sram_model_reset.sv", "tb/sram_1p_check_model.sv", "tb/sram_1p_512x32_model.sv"]
 
 # Survivor memories inside each engine; the bench model checks the datasheet's enable rules
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/engine/survivor_sram_model.sv"]
+model = ["tb/sram_model_reset.sv", "tb/engine/survivor_sram_model.sv"]
 
 # Hardened engine, placed twice; its views come from the engine's own flow
 [[macro]]

@@ -92,6 +92,12 @@ module erdenet_chip_tb;
         .scan_en          (scan_en)
     );
 
+    // Chip reset for the SRAM models, which have no reset pin
+    import sram_model_reset::design_in_reset;
+
+    always @(rst_n)
+        design_in_reset = rst_n !== 1'b1;
+
     // Run state
     real   clk_period_ns;
     string test_name;
@@ -824,6 +830,70 @@ module erdenet_chip_tb;
         run_flow(1, 1, 0);
         check_end("bist", 2);
         $display("FIGURE mbist_cycles %0d", idle_cycles);
+
+        reset_in_bist();
+    endtask
+
+    // rst_n in memory BIST, twice, each time followed by a frame. The engines'
+    // own BIST takes 2,567 cycles, so the first reset comes after it has ended
+    // and the second while it runs. The engines' clocks then stop with the
+    // reset and start again only for the 16-QAM frame that follows, which both
+    // engines decode. 600 cycles leave time for the STATUS read in BIST.
+    task automatic reset_in_bist();
+        real         start_ns;
+        logic [14:0] value;
+        int          cycles;
+        int          low_cycles;
+        string       context_text;
+
+        load_case("qam16");
+        for (int round = 0; round < 2; round++) begin
+            cycles       = (round == 0) ? $urandom_range(9300, 3000) : $urandom_range(2400, 600);
+            low_cycles   = $urandom_range(49, 10);
+            context_text = $sformatf("rst_n %0d cycles into BIST", cycles);
+            flow_plan.delete();
+            flow_plan.push_back((round == 0) ? 0 : frame_count - 2);
+            arm_watchdog(200000.0);
+
+            // BIST from Run-Test/Idle
+            begin_reset_window();
+            tap_mbist_start(start_ns);
+            require_ready_low("in BIST before rst_n");
+            expect_status(16'h1 << STATUS_MBIST_RUNNING, 16'h1 << STATUS_MBIST_RUNNING, {"STATUS before ", context_text});
+
+            // rst_n for 10 to 50 cycles, with tms high so that the TAP stays in Test-Logic-Reset
+            #(start_ns + cycles * clk_period_ns - $realtime);
+            say($sformatf("%s, low for %0d cycles", context_text, low_cycles));
+            monitor_enabled = 1'b0;
+            tms             = 1'b1;
+            rst_n           = 1'b0;
+            #(low_cycles * clk_period_ns);
+            check_ports_in_reset();
+            @(negedge clk);
+            rst_n           = 1'b1;
+            monitor_enabled = 1'b1;
+
+            // An SPI read in the first cycles after release
+            repeat (2)
+                @(posedge clk);
+            #(1.0);
+            spi_expect(REG_CHIP_ID, 16'hFFFF, CHIP_ID_VALUE, {"first SPI read after ", context_text});
+            expect_status(16'hFFFF, 16'h0001, {"STATUS after ", context_text});
+            require_ready_low({"after ", context_text, ", before a commit"});
+            end_reset_window();
+            new_flow();
+
+            // BIST stopped with its result cleared
+            @(negedge tck);
+            tap_move(1'b0);
+            tap_mbist_status(value);
+            if (value !== 15'h0000)
+                fail($sformatf("MBIST_STATUS reads 0x%04h after %s", value, context_text));
+
+            // A frame decoded exactly
+            run_flow(1, 1, 0);
+            check_end(context_text, 1);
+        end
     endtask
 
     // TAP: IDCODE, IR capture, BYPASS and unknown codes, Test-Logic-Reset, rst_n

@@ -1,7 +1,8 @@
 // Bench model of a single-port kit SRAM with bit-mask writes and a BIST port.
 // It behaves as the kit's behavioural model does and also checks the
 // datasheet's rule that the chip must keep around memory BIST: every memory
-// enable low in the cycle before and the cycle after A_BIST_EN changes.
+// enable low in the cycle before and the cycle after A_BIST_EN changes. The
+// rule is judged for the changes that a BIST controller makes out of reset.
 // A run can give one copy a fault by plusarg, naming the unit and the copy
 // (+sram_stuck_zero=metric_store.1, a list may be comma-separated):
 // +sram_stuck_zero holds bit 0 of word FAULT_WORD at 0, and +sram_coupling
@@ -30,6 +31,8 @@ module sram_1p_check_model #(
     input  logic [DATA_WIDTH-1:0]    A_BIST_BM
 );
 
+    import sram_model_reset::design_in_reset;
+
     // The faulty cell lies inside the 512 words of the smallest memory
     localparam int FAULT_WORD = 300;
 
@@ -37,7 +40,8 @@ module sram_1p_check_model #(
     logic                  enables_before;
     logic                  bist_before;
     logic                  changed_before;
-    bit                    bist_off_seen;
+    bit                    sampled;
+    bit                    judged;
     bit                    stuck_zero;
     bit                    coupling;
 
@@ -80,6 +84,7 @@ module sram_1p_check_model #(
         enables_before = 1'b0;
         bist_before    = 1'b0;
         changed_before = 1'b0;
+        sampled        = 1'b0;
         stuck_zero     = $value$plusargs("sram_stuck_zero=%s", list) && named_here(list);
         coupling       = $value$plusargs("sram_coupling=%s", list) && named_here(list);
         if (stuck_zero)
@@ -122,22 +127,27 @@ module sram_1p_check_model #(
     end
 
     // Memory enables around a change of A_BIST_EN
-    // The rule is judged from the first edge with A_BIST_EN low, as reset
-    // leaves it. Before that the inputs may hold their power-up state.
+    // An edge is judged against the one before only when the design was out
+    // of reset at both. rst_n clears A_BIST_EN and the BIST enables in the
+    // same instant, which no sequence can order, and BIST is abandoned then.
     always @(posedge A_CLK) begin
-        if (bist_off_seen && A_BIST_EN != bist_before && enables_before) begin
+        judged = sampled && !design_in_reset;
+        if (judged && A_BIST_EN != bist_before && enables_before) begin
             $display("BENCH FAIL: %m has a memory enable high in the cycle before A_BIST_EN changes");
             $error("SRAM enable before a BIST_EN change");
         end
-        if (bist_off_seen && changed_before && (A_MEN || A_BIST_MEN)) begin
+        if (judged && changed_before && (A_MEN || A_BIST_MEN)) begin
             $display("BENCH FAIL: %m has a memory enable high in the cycle after A_BIST_EN changes");
             $error("SRAM enable after a BIST_EN change");
         end
-        changed_before = bist_off_seen && (A_BIST_EN != bist_before);
+        changed_before = judged && (A_BIST_EN != bist_before);
         enables_before = A_MEN || A_BIST_MEN;
         bist_before    = A_BIST_EN;
-        if (!A_BIST_EN)
-            bist_off_seen = 1'b1;
+        sampled        = !design_in_reset;
     end
+
+    // A reset drops the last sample, since the clock may stop with it
+    always @(posedge design_in_reset)
+        sampled = 1'b0;
 
 endmodule

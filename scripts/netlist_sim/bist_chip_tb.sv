@@ -38,6 +38,12 @@ module bist_chip_tb;
         .scan_en          (1'b0)
     );
 
+    // Chip reset for the SRAM models
+    import sram_model_reset::design_in_reset;
+
+    always @(rst_n)
+        design_in_reset = rst_n !== 1'b1;
+
     // Names that the TAP driver uses
     real clk_period_ns;
     int  MBIST_CYCLE_LIMIT;

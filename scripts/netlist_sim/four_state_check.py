@@ -18,8 +18,9 @@ import sys
 import runner
 
 TB = os.path.join(runner.ROOT, "tb")
-MODELS = [os.path.join(TB, "engine", "survivor_sram_model.sv"), os.path.join(TB, "sram_1p_check_model.sv"),
-          os.path.join(TB, "sram_1p_1024x64_model.sv"), os.path.join(TB, "sram_1p_512x32_model.sv")]
+MODELS = [os.path.join(TB, "sram_model_reset.sv"), os.path.join(TB, "engine", "survivor_sram_model.sv"),
+          os.path.join(TB, "sram_1p_check_model.sv"), os.path.join(TB, "sram_1p_1024x64_model.sv"),
+          os.path.join(TB, "sram_1p_512x32_model.sv")]
 SRAMS = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
 SIM_LINES = [

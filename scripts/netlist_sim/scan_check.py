@@ -23,14 +23,15 @@ LEVELS = {
         "bench": "scan_engine_tb",
         "scan_in": "scan_in[{i}]",
         "scan_out": "scan_out[{i}]",
-        "models": [os.path.join(TB, "engine", "survivor_sram_model.sv")],
+        "models": [os.path.join(TB, "sram_model_reset.sv"), os.path.join(TB, "engine", "survivor_sram_model.sv")],
     },
     "erdenet_chip": {
         "bench": "scan_chip_tb",
         "scan_in": "link_data[{i}]",
         "scan_out": "out_data[{i}]",
-        "models": [os.path.join(TB, "engine", "survivor_sram_model.sv"), os.path.join(TB, "sram_1p_check_model.sv"),
-                   os.path.join(TB, "sram_1p_1024x64_model.sv"), os.path.join(TB, "sram_1p_512x32_model.sv")],
+        "models": [os.path.join(TB, "sram_model_reset.sv"), os.path.join(TB, "engine", "survivor_sram_model.sv"),
+                   os.path.join(TB, "sram_1p_check_model.sv"), os.path.join(TB, "sram_1p_1024x64_model.sv"),
+                   os.path.join(TB, "sram_1p_512x32_model.sv")],
     },
 }
 

@@ -18,6 +18,12 @@ int          longest;
 int          errors;
 int          reported [4][CHAINS];
 
+// Reset of the design for the SRAM models
+import sram_model_reset::design_in_reset;
+
+always @(rst_n)
+    design_in_reset = rst_n !== 1'b1;
+
 // One shift cycle: data applied while the clocks are low, outputs strobed
 // just before the rising edge
 task automatic shift_cycle(input logic [7:0] data, output logic [7:0] seen);

@@ -2,7 +2,8 @@
 // behavioural model. It behaves as that model does and also checks the rules
 // of the datasheet that the engine must keep: no read of a word in the cycle
 // it is written, and every memory enable low in the cycle before and the
-// cycle after A_BIST_EN changes. +sram_stuck=N holds bit N % 32 of word
+// cycle after A_BIST_EN changes, judged for the changes that the engine's
+// BIST makes out of reset. +sram_stuck=N holds bit N % 32 of word
 // N / 32 at 1 in every copy, so that a run can see BIST fail. As in the kit's
 // model, a port runs on its BIST clock while its BIST_EN is high; each clock
 // has its own process here, for the reason given in the chip's SRAM model.
@@ -45,6 +46,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     input  logic [31:0] B_BIST_BM
 );
 
+    import sram_model_reset::design_in_reset;
+
     logic [31:0] memory [256];
     logic [7:0]  a_address;
     logic        a_enable;
@@ -58,7 +61,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     logic        enables_before;
     logic        bist_before;
     logic        changed_before;
-    bit          bist_off_seen;
+    bit          sampled;
+    bit          judged;
     int          stuck;
     logic [31:0] stuck_mask;
 
@@ -69,6 +73,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         enables_before = 1'b0;
         bist_before    = 1'b0;
         changed_before = 1'b0;
+        sampled        = 1'b0;
     end
 
     // BIST multiplexers
@@ -119,22 +124,27 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
             port_b_edge();
 
     // Memory enables around a change of A_BIST_EN
-    // The rule is judged from the first edge with A_BIST_EN low, as reset
-    // leaves it. Before that the inputs may hold their power-up state.
+    // Judged as in the chip's SRAM model, only between two edges out of
+    // reset. The engine's clock gate closes with a reset, so the next edge
+    // may come long after it, at the engine's next decode.
     always @(posedge A_CLK) begin
-        if (bist_off_seen && A_BIST_EN != bist_before && enables_before) begin
+        judged = sampled && !design_in_reset;
+        if (judged && A_BIST_EN != bist_before && enables_before) begin
             $display("BENCH FAIL: %m has a memory enable high in the cycle before A_BIST_EN changes");
             $error("survivor SRAM enable before a BIST_EN change");
         end
-        if (bist_off_seen && changed_before && (A_MEN || B_MEN || A_BIST_MEN || B_BIST_MEN)) begin
+        if (judged && changed_before && (A_MEN || B_MEN || A_BIST_MEN || B_BIST_MEN)) begin
             $display("BENCH FAIL: %m has a memory enable high in the cycle after A_BIST_EN changes");
             $error("survivor SRAM enable after a BIST_EN change");
         end
-        changed_before = bist_off_seen && (A_BIST_EN != bist_before);
+        changed_before = judged && (A_BIST_EN != bist_before);
         enables_before = A_MEN || B_MEN || A_BIST_MEN || B_BIST_MEN;
         bist_before    = A_BIST_EN;
-        if (!A_BIST_EN)
-            bist_off_seen = 1'b1;
+        sampled        = !design_in_reset;
     end
+
+    // A reset drops the last sample
+    always @(posedge design_in_reset)
+        sampled = 1'b0;
 
 endmodule
