@@ -150,10 +150,12 @@ run               what it does                                                  
                   while N decodes, and N+1 is committed at N's first byte.
                   ``STATUS`` must show N+1 taken into the bank that N freed while
                   N still streams, and N's bytes must follow N's own settings.
-``parts``         16-QAM frames with parts A and B on every level at different        DR-4
-                  rates, and a 64-QAM frame made by the bench whose part A gives
-                  each level four information bits. The second frame's commit is
-                  held.
+``parts``         16-QAM frames with parts A and B on every level at different        DR-4,
+                  rates, a 64-QAM frame made by the bench whose part A gives each     output stream
+                  level four information bits, and a 40-cell 64-QAM frame whose
+                  parts B of 4, 4 and 3 bits straddle a decision word and end the
+                  frame, which must leave on 25 consecutive ``out_clk`` cycles.
+                  The second frame's commit is held.
 ``adversarial``   the model's ``short`` case, then the rate-1/4 4-QAM frame whose     DR-3
                   metrics drive the spread to 138, with its commit held
 ``skip``          the model's ``short`` case, then a 1,000-cell 64-QAM frame with     DR-1
@@ -189,12 +191,16 @@ run               what it does                                                  
                   memory BIST with faults in the SRAM models (coupling in a cell
                   memory, stuck-at-0 in a metric and a decision memory, a stuck
                   cell in every survivor memory) that ``MBIST_STATUS`` must report,
-                  Test-Logic-Reset by ``tms`` and by ``rst_n``, and ``tdo`` changing
-                  only on the falling edge of ``tck``
+                  Test-Logic-Reset by ``tms`` and by ``rst_n``, ``tdo`` changing
+                  only on the falling edge of ``tck``, and ``out_clk`` following
+                  ``clk`` with ``test_mode`` high and ``scan_en`` low or high
 ``registers``     reset values at every address, staging writes read back in their    register map,
-                  field widths, read-only and unlisted addresses, a transfer cut      DR-17
-                  short and one of 32 bits, commit, ``WRITE_REJECTED``, and both
-                  path resets cancelling a commit
+                  field widths, read-only and unlisted addresses, a transfer cut      DR-17, SPI
+                  short and one of 32 bits, commit, ``WRITE_REJECTED``, and both      after reset
+                  path resets cancelling a commit. Then four SPI writes whose
+                  ``spi_cs_n`` falls while ``rst_n`` is low, released before the
+                  first, second and third rising edge of ``spi_sck``, which must
+                  write no register that any count of their bits would address.
 ================  ==================================================================  ==============
 
 All twelve runs pass, in 12 to 15 s of simulator time together (depending
@@ -334,7 +340,10 @@ target                          what it checks
                                 ``rst_n`` in test mode with every reset flop read back (DR-8)
 ``check-scan-erdenet_chip``     the same on the chip's final netlist with both engines' netlists
                                 inside, across every lockup latch, and no synchronizer's first
-                                stage at a segment's end
+                                stage at a segment's end. Then one capture pulse of ``clk`` with
+                                ``scan_en`` low, which the output port registers at the chains'
+                                ends and ``out_valid`` and ``out_frame_start`` must take from the
+                                stream's next byte and flags, with one pulse of ``out_clk``
 ``check-four-state``            a short Icarus run of the chip RTL in which no output is unknown
                                 after reset
 ``check-four-state-netlist``    the same on the chip's final netlist
@@ -345,6 +354,10 @@ target                          what it checks
 ``check-targets``               utilization as the plan defines it, square core, ``link_clk``
                                 insertion, chain count, lengths and lockup latches from the
                                 database, and the IR-drop shares from sign-off's report
+``check-output-stream``         ``output_stream`` alone over 193,215 frames of every shape of
+                                short parts on each level and of random lengths, each byte for
+                                byte with ``out_valid`` unbroken; its fault counts the queue full
+                                at two bytes
 ==============================  ==================================================================
 
 Icarus does not elaborate some of the RTL's SystemVerilog (unpacked array
@@ -354,4 +367,9 @@ front end elaborates it, written as plain Verilog. There an ``if`` on an
 unknown becomes a multiplexer, which is more pessimistic than the RTL.
 ``check-four-state-netlist`` runs on the final netlist with the kit's
 four-state cell models. The engine's target check also runs in CI on the
-placed engine, with planted faults that must fail.
+placed engine, with planted faults that must fail. ``check-output-stream``
+and its fault read only the RTL, so they run in CI and not in ``make
+checks``. Run with the queue counted full at three to six bytes, the same
+frames left without a gap, so the eight bytes that the bound in
+``output_stream`` asks for hold margin over every shape that the check
+holds.
