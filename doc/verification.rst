@@ -193,7 +193,7 @@ run               what it does                                                  
                   cell in every survivor memory) that ``MBIST_STATUS`` must report,
                   Test-Logic-Reset by ``tms`` and by ``rst_n``, ``tdo`` changing
                   only on the falling edge of ``tck``, and ``out_clk`` following
-                  ``clk`` with ``test_mode`` high and ``scan_en`` low or high
+                  ``clk`` with ``test_mode`` high and ``scan_en`` low
 ``registers``     reset values at every address, staging writes read back in their    register map,
                   field widths, read-only and unlisted addresses, a transfer cut      DR-17, SPI
                   short and one of 32 bits, commit, ``WRITE_REJECTED``, and both      after reset

@@ -1252,9 +1252,10 @@ module erdenet_chip_tb;
                                  $sformatf("27-bit write released before rising edge %0d", edge_index + 1));
     endtask
 
-    // In test mode the output port registers and out_clk run on clk, with
-    // scan_en low for capture as well as high for shift. Out of test mode
-    // out_clk is clk divided by four again.
+    // In test mode the output port registers and out_clk run on clk, here
+    // with scan_en low as in capture. Out of test mode out_clk is clk divided
+    // by four again. Shift is left out, since on a netlist it would scramble
+    // every flop of the chains.
     task automatic expect_out_clk_follows_clk(input string context_text);
         int misses;
         misses = 0;
@@ -1284,10 +1285,6 @@ module erdenet_chip_tb;
         scan_en   = 1'b0;
         expect_out_clk_follows_clk("test_mode high, scan_en low");
         @(negedge clk);
-        scan_en = 1'b1;
-        expect_out_clk_follows_clk("test_mode high, scan_en high");
-        @(negedge clk);
-        scan_en   = 1'b0;
         test_mode = 1'b0;
 
         // Four core cycles an out_clk cycle once test mode is off. The mux
