@@ -18,13 +18,19 @@ if {[llength $latches] < 2} {
 
 switch $fault {
     chain_cut {
-        # The flop after the last lockup latch loses its scan data.
+        # Every load of the last lockup latch loses its scan data. Repair may
+        # have put a buffer between the latch and the next flop's SCD pin.
         set latch [$block findInst [lindex $latches end]]
+        set cut 0
         foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                puts "plant_fault: [[$iterm getInst] getName]/SCD cut from [$latch getName]"
+            if {[$iterm getInst] ne $latch} {
+                puts "plant_fault: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] cut from [$latch getName]"
                 $iterm disconnect
+                incr cut
             }
+        }
+        if {$cut == 0} {
+            error "plant_fault: [$latch getName] drives nothing to cut"
         }
     }
     latch_removed {
