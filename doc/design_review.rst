@@ -21,9 +21,10 @@ the 176-step design, with the 900 x 1,180 um engine and the 3,460 um die
 (record "176-step look-ahead"). There the engine ended SIGNOFF PASS, and
 the chip passed every sign-off group but routing, whose count of the bond
 pads' ports above Metal5 stands as the command's item. ``make signoff`` at
-commit 5117270, on a build folder that started empty on a new machine
-(record "Rebuild on a new machine"), ended the same way, and the sign-off
-and scan figures in rows DR-8, DR-10, DR-11 and DR-13 come from that run.
+commit b695b0f, on a build folder that started empty on a new machine with
+the chip RTL of commit 3af2d5b (record "Layout after the SPI, output stream
+and test clock mends"), ended the same way, and the sign-off and scan
+figures in rows DR-8, DR-10, DR-11 and DR-13 come from that run.
 Rows closed at global route or by a bench name their own run.
 
 .. list-table::
@@ -135,8 +136,8 @@ Rows closed at global route or by a bench name their own run.
        unloaded intact, then ``rst_n`` pulsed in test mode and every flop
        with a reset read back at its reset value
      - closed on both final netlists in the ``make signoff`` run at
-       commit 5117270: the engine's (3,337 flops reset, none cleared while
-       shifting) and the chip's with both engines inside (8,548 flops
+       commit b695b0f: the engine's (3,337 flops reset, none cleared while
+       shifting) and the chip's with both engines inside (8,553 flops
        reset)
    * - DR-9
      - high
@@ -160,8 +161,8 @@ Rows closed at global route or by a bench name their own run.
        40% output delay, while pad, tree and latch take more than 4.3 ns.
      - Every chain ends on a rising-edge chip flop beside its ``out_data``
        pad, and latches sit only where a chip flop follows.
-     - shift-mode timing in the sign-off run at commit 5117270: output
-       setup at least +4.027 ns at slow and output hold at least +3.215 ns
+     - shift-mode timing in the sign-off run at commit b695b0f: output
+       setup at least +3.933 ns at slow and output hold at least +3.199 ns
        at fast over every output pad in shift mode
      - closed at sign-off timing
    * - DR-11
@@ -170,12 +171,14 @@ Rows closed at global route or by a bench name their own run.
        9.708 - 0.45 x 38.832 = -7.77 ns of setup.
      - The output port registers run on the divided clock, a generated clock
        on a gate after the divider flop, so the budget is 21.4 ns less the
-       skew between the pads.
-     - func-mode timing in the same run: every output budget met in func
-       and capture, output setup at least +4.287 ns at slow and output hold
-       at least +0.064 ns at fast (``out_data[4]``); and every chip bench
-       run, which checks that ``out_*`` change only just after a rising
-       edge of ``out_clk``
+       skew between the pads. In test mode they and ``out_clk`` run on
+       ``clk``.
+     - func-mode timing in the same run: every output budget met in func,
+       output setup at least +4.296 ns at slow and output hold at least
+       +0.073 ns at fast (``out_data[4]``); in capture, against ``out_clk``
+       on ``clk``, output setup +2.434 ns at slow and hold +0.073 ns at
+       fast; and every chip bench run, which checks that ``out_*`` change
+       only just after a rising edge of ``out_clk``
      - closed at sign-off timing
    * - DR-12
      - medium
@@ -194,8 +197,8 @@ Rows closed at global route or by a bench name their own run.
      - The tester changes ``tdi`` and ``tms`` and strobes ``tdo`` by the
        falling edge, and every TAP budget counts from it, which gives
        ``tdo`` 55 ns. The test-mode note gives the strobe window.
-     - jtag-mode timing in the same run: ``tdo`` output hold +2.435 ns
-       at fast and every output setup in jtag mode at least +4.287 ns at
+     - jtag-mode timing in the same run: ``tdo`` output hold +2.395 ns
+       at fast and every output setup in jtag mode at least +4.296 ns at
        slow; and chip bench ``jtag`` for the TAP's edges
      - closed at sign-off timing
    * - DR-14

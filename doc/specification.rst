@@ -98,10 +98,12 @@ mbist_controller            chip    March C- over the chip's ten memories, start
 viterbi_engine              engine  one level's decode, below                                       8,000     19,970
 ==========================  ======  ==============================================================  ========  ===========
 
-Synthesized as a whole, the chip outside the engines comes to 13,321 cells,
-3,798 of them flops. The register file's three configuration sets of 431
-bits (the staging set and one set for each cell bank) take 1,293 of those
-flops. The demapper is the largest chip unit, with its two run-ahead
+These counts are of the RTL before commit 3af2d5b, whose changes to the
+SPI target and the output stream add 377 cells to the flow's synthesis of
+the chip. Synthesized as a whole, the chip outside the engines comes to
+13,321 cells, 3,798 of them flops. The register file's three configuration
+sets of 431 bits (the staging set and one set for each cell bank) take
+1,293 of those flops. The demapper is the largest chip unit, with its two run-ahead
 interleaver generators and a seven-stage metric pipeline.
 
 The requirements accept two or three engines after trial synthesis, and
@@ -565,17 +567,20 @@ Reset and commit
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit f2d0b50, the last commit that
-changed ``rtl/`` and the RTL from which both levels were first taken through
-routing, GDS and sign-off. From then on a change to ``rtl/`` needs a reason
+The RTL of both levels is frozen at commit f2d0b50, the RTL from which both
+levels were first taken through routing, GDS and sign-off. From then on a change to ``rtl/`` needs a reason
 from a report, a design review row or a failing test, and its commit names
 that reason. Benches, constraints, flow scripts and documents are not
 frozen.
 
-One change followed the freeze. Commit 34e0c5b gave the engine its
+Two changes followed the freeze. Commit 34e0c5b gave the engine its
 176-step look-ahead, three start-state arrays and the alternating survivor
 write direction, because the model's look-ahead check failed at rate 8/9
-(DR-14, 457 bit errors against a margin of 440).
+(DR-14, 457 bit errors against a margin of 440). Commit 3af2d5b changed the
+chip level alone, for three chip bench runs that failed. The SPI target
+ignores a transaction that began while ``rst_n`` was low, the output
+stream's byte queue holds eight bytes and streaming starts when it is full,
+and the stream's clock mux selects ``clk`` on ``test_mode`` alone.
 
 Known risks
 -----------

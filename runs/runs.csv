@@ -72,3 +72,9 @@ viterbi_engine,12_eco,3796e02 rebuilt on a new machine,0.061,0.000,0.050,,,,,rou
 viterbi_engine,signoff,5117270 rebuilt folder; make signoff with --record,0.057,0.000,0.050,,0,,,SIGNOFF PASS 28 passed; shift +13.445 at slow; hold slow +0.231; IR 0.041% at 54.8 mW; cells 23758 of 24000
 erdenet_chip,15_eco_hold_fast,3796e02 fast-corner SRAM input step,0.381,0.000,0.054,,,,,0 SRAM inputs above 0.36 ns at fast; 3 delay cells; 4 nets rerouted
 erdenet_chip,signoff,5117270 rebuilt folder; make signoff with --record,0.381,0.000,0.054,,0,,52.8,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; electrical 46 of 46; DRC 3 of 3; LVS 26 of 26; IR 1.055% at 162.2 mW; flat timing +0.057/+0.050; every target and planted fault passes
+erdenet_chip,9_route_global,3af2d5b chip RTL mends; new machine,-1.959,-31.648,,0,,,,"func setup at slow with global-route parasitics, demapper frame_modulation to cell SRAM 3; hold figures of the mixed-corner session left out"
+erdenet_chip,12_eco,3af2d5b chip RTL mends,0.012,0.000,0.051,,,,,routed database -2.268 and hold -0.266 before the stage; 224 antenna diodes; 74 slow nets buffered
+erdenet_chip,15_eco_hold_fast,3af2d5b chip RTL mends,0.117,0.000,0.040,,,,,1 SRAM input above 0.36 ns at fast buffered; setup from 14_eco_limits
+erdenet_chip,signoff,3af2d5b build; make signoff with --record,0.117,0.000,0.040,,0,,52.9,SIGNOFF FAIL 28 passed; failed gatesim: jtag test-mode clock check with scan_en high shifted the netlist's chains; check-targets-fault missed chain_cut behind a repair buffer
+viterbi_engine,signoff,b695b0f 3af2d5b build; make signoff with --record,0.057,0.000,0.050,,0,,,SIGNOFF PASS 28 passed; figures as in the 5117270 build
+erdenet_chip,signoff,b695b0f 3af2d5b build; make signoff with --record,0.117,0.000,0.040,,0,,52.9,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; capture output setup +2.434 hold +0.073; IR 1.058% at 162.8 mW; flat timing +0.057/+0.040; every target and planted fault passes

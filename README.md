@@ -14,7 +14,7 @@ units and the SRAMs.
 
 The chip's final database after its four ECO stages, 3,460 um square,
 drawn by the level's picture.tcl from the build that `make signoff` made at
-commit 5117270: cell SRAMs
+commit b695b0f: cell SRAMs
 in the west column with bank A's pin channel level with the decision
 SRAMs', metric and decision SRAMs around the chip logic in the middle, the
 two engines east, and the 67-pad ring. Signal nets are hidden. The placed
@@ -28,57 +28,56 @@ picture.tcl.
 ## Targets and measured figures
 
 The figures come from `make signoff SIGNOFF_RECORD=--record` at commit
-5117270, in a build folder that started empty at commit 3796e02 on a new
-machine (run record "Rebuild on a new machine"): both flows to GDS, the
-sign-off command on each level, and the project's checks. The engine ended
-SIGNOFF PASS. The chip ended SIGNOFF OPEN with 29 groups passed. Its one
-open item is the routing check's count of the bond pads' ports above
-Metal5, which stands in signoff/pending as the command's item. The SRAM
-input that the bea7aa3 build left 1 ps over its slew limit at the fast
-corner is within it in this build. The chip's fast-corner ECO stage now
-buffers every SRAM input above 0.36 ns at that corner, and found none to
-buffer here. This is the 176-step design with the
-900 x 1,180 um engine and the 2,737.8 um core in a 3,460 um die. The flow
-repeats exactly only up to the clock tree, so the figures of the earlier
-builds (records "176-step look-ahead" and "Rebuild from an empty build
-folder") differ from these, in setup slack by up to 0.3 ns.
+b695b0f, in a build folder that started empty at commit 3af2d5b on a new
+machine (run record "Layout after the SPI, output stream and test clock
+mends"): both flows to GDS, the sign-off command on each level, and the
+project's checks. The engine ended SIGNOFF PASS. The chip ended SIGNOFF
+OPEN with 29 groups passed. Its one open item is the routing check's count
+of the bond pads' ports above Metal5, which stands in signoff/pending as
+the command's item. This is the 176-step design with the 900 x 1,180 um
+engine and the 2,737.8 um core in a 3,460 um die, with the chip RTL of
+3af2d5b. The flow repeats exactly only up to the clock tree, so the
+figures of earlier builds (records "Rebuild from an empty build folder" and
+"Rebuild on a new machine") differ from these, in setup slack by up to
+0.3 ns.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.057 ns at slow in func, capture and mbist, +13.445 ns in shift, +2.746 ns at fast, TNS 0; chip: setup +0.381 ns at slow in func, capture, mbist and jtag, +2.606 ns in shift, +3.098 ns at typical, +3.599 ns at fast, TNS 0 | sign-off slack |
-| hold | no negative slack at any corner | engine +0.050 ns at fast, +0.231 ns at slow; chip +0.054 ns at fast and +0.101 ns at typical in every mode, +0.116 ns at slow | sign-off slack |
-| frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,444 (two engines) | chip bench, `+test=workload` |
+| core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.057 ns at slow in func, capture and mbist, +13.445 ns in shift, +2.746 ns at fast, TNS 0; chip: setup +0.117 ns at slow in func, capture, mbist and jtag, +1.477 ns in shift, +3.271 ns at typical, +3.719 ns at fast, TNS 0 | sign-off slack |
+| hold | no negative slack at any corner | engine +0.050 ns at fast, +0.231 ns at slow; chip +0.040 ns at fast and +0.087 ns at typical in every mode, +0.120 ns at slow | sign-off slack |
+| frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,432 (two engines) | chip bench, `+test=workload` |
 | memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's final netlist | chip bench `+test=bist`, `make check-bist-cycles` |
-| utilization | square core, 53% | chip 52.8% by the plan's count (die 3,460 um, core 2,737.44 x 2,736.72 um, 0.72 um from square, 40.0 to 42.9 um from the pads); engine 66.3% of its final database by sign-off's figure, 61.4% placed by the plan's count | `make check-targets`, sign-off report |
-| cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 19,970, chip outside the engines 13,321, two engines | Yosys mapping of the RTL |
-| scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 425 to 426 flops; chip 8 chains of 1,319 to 1,321 flops, 2 lockup latches each; flush and DR-8 reset patterns pass on both final netlists | `make check-scan-*`, `make check-targets` |
-| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 1.232 to 1.831 ns at slow; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
-| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.041% at 54.8 mW; chip 1.055% at 162.2 mW; both together 1.370% (VDD) at 1.25 times the power | sign-off `ir`, `make check-targets` |
+| utilization | square core, 53% | chip 52.9% by the plan's count (die 3,460 um, core 2,737.44 x 2,736.72 um, 0.72 um from square, 40.0 to 42.9 um from the pads); engine 66.3% of its final database by sign-off's figure, 61.4% placed by the plan's count | `make check-targets`, sign-off report |
+| cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 19,970, chip outside the engines 13,321, two engines, for the RTL before 3af2d5b, whose changes add 377 cells to the flow's synthesis of the chip (17,835 to 18,212) | Yosys mapping of the RTL, sign-off's `synth_cells` |
+| scan | eight placement-ordered chains, lengths within 1%, lockup latches | engine 8 chains of 425 to 426 flops; chip 8 chains of 1,326 to 1,328 flops, 2 lockup latches each; flush, DR-8 reset and, on the chip, capture patterns pass on both final netlists | `make check-scan-*`, `make check-targets` |
+| link | 26.0/1.0 ns in, 26.0 ns ready into 10 pF, insertion at most 3.5 ns, ready within four link cycles | every link budget met at sign-off; insertion 0.889 to 0.938 ns at slow; `link_ready` answers a filling FIFO in 1 link cycle in every bench run | sign-off slack, `make check-targets`, chip bench |
+| IR drop | 2% at 1.25 times workload power (0.5% engine, 1.1% chip) | engine 0.041% at 54.8 mW; chip 1.058% at 162.8 mW; both together 1.374% (VDD) at 1.25 times the power | sign-off `ir`, `make check-targets` |
 | DRC, LVS, sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS, 28 passed (DRC 0, LVS pass); chip SIGNOFF OPEN, 29 passed (DRC 3 of 3, LVS 26 of 26, electrical 46 of 46), open on the routing check's top_layer tool row; the record check had nothing to compare in these `--record` runs | `make signoff`, signoff/pending |
 
 ## Project checks
 
 The project's checks ran in the same `make signoff` on both levels' final
 databases and netlists. Flat timing passes in every mode (setup +0.057 ns
-at slow, on the engine's own worst path, and hold +0.050 ns at fast), and
-so do both scan checks (chip chains
-of 1,319 to 1,321 flops, 16 lockup latches), both four-state checks (RTL
-and netlist) and the BIST cycle check (10,336 cycles). The target check
-passes every target: utilization (52.8%), the square core (0.72 um), the
-die (40.0 um at the least from core to pads), pads, chains, signal layers,
-IR-drop shares (1.370% at 1.25 times the power) and link_clk insertion
-(1.831 ns at most). Every planted fault of the checks was caught in the
-same run. The model's look-ahead check passes at both rates (414 bit errors
-at rate 8/9, as many as full trace-back) and runs in CI.
+at slow, on the engine's own worst path, and hold +0.040 ns at fast), and
+so do both scan checks (chip chains of 1,326 to 1,328 flops, 16 lockup
+latches, and the chip's capture cycle), both four-state checks (RTL and
+netlist) and the BIST cycle check (10,336 cycles). The target check passes
+every target: utilization (52.9%), the square core (0.72 um), the die
+(40.0 um at the least from core to pads), pads, chains, signal layers,
+IR-drop shares (1.374% at 1.25 times the power) and link_clk insertion
+(0.938 ns at most). Every planted fault of the checks was caught in the
+same run. The output stream's unit check and its planted fault run in CI
+on the RTL. The model's look-ahead check passes at both rates (414 bit
+errors at rate 8/9, as many as full trace-back) and runs in CI.
 
 A stricter copy of the kit's antenna deck, which gives a gate no credit
-for diffusion that only a higher metal joins, was run outside `make
-signoff` on the final GDS of both levels of this build (run record
-"Antenna ratios without diffusion credit"). It marked the engine's wire
-into a survivor SRAM's `A_DIN[1]` at a ratio of 216 against 200, as in
-the earlier build, and one net of the chip's own at 200.9, and no net
-across an engine's edge. The sign-off antenna check passes both. The kit's
-own deck, which marked nothing on the 128-step design, was not run again.
+for diffusion that only a higher metal joins, was last run outside `make
+signoff` on the GDS of the 5117270 build (run record "Antenna ratios
+without diffusion credit"), not on this one. It marked the engine's wire
+into a survivor SRAM's `A_DIN[1]` at a ratio of 216 against 200 and one
+net of the chip's own at 200.9. The sign-off antenna check passes both
+levels of this build. The kit's own deck, which marked nothing on the
+128-step design, was not run again.
 
 ## Closed and open
 
@@ -92,29 +91,38 @@ crossings listed, and the project's own netlist checks (scan shift with
 DR-8 patterns, four-state reset, BIST cycles) on both final netlists. On
 the chip, every sign-off group passes but routing: timing at every corner
 and in every mode, port budgets, electrical limits, clocks, placement,
-grid, macros, power, IR drop, antennas, DRC and LVS. Utilization, the
-square core and the die gap meet their targets.
+grid, macros, power, IR drop, antennas, DRC, LVS and the gate-level runs.
+Utilization, the square core and the die gap meet their targets. The three
+chip faults that 3af2d5b mended (an SPI transaction begun in reset, the
+output stream running dry, the port registers' clock in capture) each have
+a chip bench run that failed before the change and passes on the RTL and
+on the final netlist.
 
 Open: the routing check's count of the bond pads' ports as nets above
 Metal5 stands as the command's item in signoff/pending, with the target
 check of signal wiring in its place, so the chip is SIGNOFF OPEN and not
 signed off. Also open: the cell count (about 53,300 against 31,000), with
 the engine's 23,758 cells at the sign-off size check close to its bar of
-24,000, the chip's IR drop at 1.055% against its share of 1.1%, and the
+24,000, the chip's IR drop at 1.058% against its share of 1.1%, and the
 engine's setup slack of +0.057 ns, which is thin. The flow repeats exactly
 only up to the clock tree, so a rebuild can land on either side of a
 limit, as the SRAM pin of the bea7aa3 build did (run records "Rebuild from
-an empty build folder" and "Rebuild on a new machine").
+an empty build folder" and "Rebuild on a new machine"). The unit table's
+cell counts in the specification are of the RTL before 3af2d5b.
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit f2d0b50, the last commit that
-changed `rtl/`, from which both levels were first taken through routing, GDS
-and sign-off. From then on a change to `rtl/` needs a reason from a report,
+The RTL of both levels is frozen at commit f2d0b50, from which both levels
+were first taken through routing, GDS and sign-off. From then on a change to `rtl/` needs a reason from a report,
 a design review row or a failing test, named in its commit (the
-specification, "RTL freeze"). One such change followed: commit 34e0c5b
+specification, "RTL freeze"). Two such changes followed. Commit 34e0c5b
 gave the engine the 176-step look-ahead, for the model's look-ahead check
-that failed at rate 8/9 (DR-14).
+that failed at rate 8/9 (DR-14). Commit 3af2d5b mended three faults of the
+chip level, each for a chip bench run that failed: an SPI transaction begun
+while `rst_n` was low was executed after the release (`registers`), the
+output stream ran dry inside a frame whose last parts B were short
+(`parts`), and in capture the output port registers ran on the divided
+clock (`jtag`).
 
 ## Documents
 
