@@ -149,13 +149,14 @@ It runs `signoff run --only lock,design,bench,coverage` at both levels, the muta
 of both benches, the model's self-tests and its look-ahead check, the engine flow through placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), the floorplan and scan target script with a
-planted-fault run that must fail, and `signoff run --early` at each level.
-The chip's early run judges its synthesized netlist against the placed
-engine's views, which CI builds, in a build folder of its own.
-`.ci/run` passed on a clean clone of commit e491c6e on the new machine,
-started with an empty environment and an empty HOME, in 13 min 45 s (`ci:
-8 passed, 0 failed`), as it did on clean clones of commits 4ec431d, ff1f0ec,
-3e67770, a4f5e9c, 2710541, 69e716a, 8849d01, 10c98d6 and 772f03a.
+planted-fault run that must fail, the output stream's unit check with its
+planted fault, and `signoff run --early` at each level. The chip's early
+run judges its synthesized netlist against the placed engine's views,
+which CI builds, in a build folder of its own. `.ci/run` passed on a clean
+clone of commit fbf0f11, started with an empty environment and an empty
+HOME, in 12 min 33 s (`ci: 10 passed, 0 failed`), as it did on clean
+clones of commits e491c6e, 4ec431d, ff1f0ec, 3e67770, a4f5e9c, 2710541,
+69e716a, 8849d01, 10c98d6 and 772f03a.
 
 Other targets:
 
@@ -179,7 +180,10 @@ signoff-verdicts`, the last of its steps), which passes only on SIGNOFF
 PASS, so `make signoff` fails while the chip is open. After a change that
 moves the main figures, `make signoff SIGNOFF_RECORD=--record` renews
 runs/signoff.csv. In the run of the 176-step design the engine's detailed
-routing took 47 minutes, against 35 before, and the chip's flow 56. Its chip
+routing took 47 minutes, against 35 before, and the chip's flow 56. On the
+machine of the 3af2d5b build the engine's flow took 75 minutes (detailed
+routing 47), the chip's flow 55 and its sign-off about 70, of which DRC
+took 50. Its chip
 synthesis failed once, and again in the rebuild at commit 8839fdc, when the
 flow's memory report read a JSON file that two synthesis runs were writing
 at once. The flow's make had inherited `make signoff`'s jobserver and built
