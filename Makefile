@@ -43,6 +43,20 @@ include flow/viterbi_engine/level.mk flow/erdenet_chip/level.mk
 $(BUILD_DIR):
 	mkdir -p $(BUILD_DIR)
 
+# Output stream unit check
+# Frames of every shape of part lengths through output_stream alone, and the
+# same with the byte queue planted to count itself full at two bytes, which
+# must fail. The steps stand before the ci rule, whose prerequisites make
+# reads as it meets them.
+.PHONY: check-output-stream check-output-stream-fault
+check-output-stream:
+	scripts/output_stream/check.sh $(BUILD_DIR)/checks/output_stream
+
+check-output-stream-fault:
+	scripts/output_stream/check.sh $(BUILD_DIR)/checks/output_stream_fault --plant
+
+CI_STEPS += check-output-stream check-output-stream-fault
+
 # CI
 # The model's self-tests, the bench and the mutants of every level that has a
 # design.json, then each level's steps.
@@ -75,19 +89,6 @@ ci-bench: | $(BUILD_DIR)
 	$(foreach level,$(LEVELS),$(if $(wildcard designs/$(level).json), \
 	    $(SIGNOFF) run signoff/$(level).toml $($(level)_CI_DEFINES) --only $(CI_BENCH_GROUPS) --out $(BUILD_DIR)/ci/$(level)-bench &&, \
 	    echo "ci-bench: $(level) has no designs/$(level).json yet, no bench to run" &&)) true
-
-# Output stream unit check
-# Frames of every shape of part lengths through output_stream alone, and the
-# same with the start condition planted back to two queued bytes, which
-# must fail.
-.PHONY: check-output-stream check-output-stream-fault
-check-output-stream:
-	scripts/output_stream/check.sh $(BUILD_DIR)/checks/output_stream
-
-check-output-stream-fault:
-	scripts/output_stream/check.sh $(BUILD_DIR)/checks/output_stream_fault --plant
-
-CI_STEPS += check-output-stream check-output-stream-fault
 
 # Project checks
 # The checks that the sign-off command does not make, each with a run on a
