@@ -184,6 +184,12 @@ run               what it does                                                  
                   it runs, so that their clocks stop with the reset. Each time
                   ``MBIST_STATUS`` must read 0 and a frame must decode exactly,
                   the second time a 16-QAM frame that restarts both engines.
+                  Then ``DECODE_RESET``, alone or with ``LINK_RESET``, written
+                  300 to 1,500 cycles into BIST while the engines' own BIST
+                  runs and cleared 20 to 400 cycles later. ``MBIST_STATUS`` must
+                  read ``fail`` and the fail bits of engines 0 and 1, and a
+                  16-QAM frame must decode exactly with the SRAM models'
+                  checks on.
 ``jtag``          IDCODE after ``rst_n`` and by instruction, IR capture, BYPASS for   DR-13, TAP,
                   every code without an instruction, the register lengths, IR and     BIST faults
                   DR scans that stop in Pause-IR and Pause-DR, scans with nothing
@@ -226,22 +232,34 @@ Both benches replace the kit's SRAM macros with models of our own, which
 behave as the kit's models do and also check the datasheet's rule around
 memory BIST: every memory enable of a macro is low in the cycle before and
 the cycle after its ``A_BIST_EN`` changes. A model judges each edge of the
-memory's clock against the edge before it, and only when the design was
-out of reset at both. ``rst_n`` clears ``A_BIST_EN`` and the BIST memory
-enables in the same instant, which no sequence can order. BIST is then
-abandoned, and after a reset every memory is written before it is read, so
-the rule has nothing to protect there. The check therefore covers the
-changes that the BIST controllers make out of reset.
+memory's clock against the edge before it, and only when the BIST
+controller that drives the memory was out of its reset at both. A reset
+clears ``A_BIST_EN`` and the BIST memory enables in the same instant, which
+no sequence can order. BIST is then abandoned, and after a reset every
+memory is written before it is read, so the rule has nothing to protect
+there. The check therefore covers every change that a BIST controller makes
+out of its reset.
 
-The macros' pins have no reset, so the models read the design's reset from
-the package ``sram_model_reset``, which every bench that uses them sets from
-its own ``rst_n`` (the chip's pin in the chip bench, the engine's in the
-engine bench). A model also drops its last sample when a reset starts. An
-engine's clock gate closes with the reset, and its survivor memories see
-their next edge only when the engine next decodes. On copies of the RTL in
-which the chip's BIST controller lowers ``A_BIST_EN`` in the cycle after
-its last read, or the engine's BIST lowers it at the end of its March, the
-``bist`` runs of both benches stop at the model's message.
+The macros' pins have no reset, so the models read their controllers'
+resets from the package ``sram_model_reset``. The models of the chip's
+memories follow the chip's ``rst_n``, which every chip bench sets there.
+The survivor memories' model comes with a probe that is bound into every
+``viterbi_engine`` and registers that engine's ``rst_n``, which in the chip
+``rst_n``, ``DECODE_RESET`` and memory BIST's engine hold all drive, and
+each survivor memory follows the engine whose instance holds it. A model
+also stops judging when its reset starts, since an engine's clock gate
+closes with the engine's reset and its survivor memories see their next
+edge only when the engine next decodes. On copies of the RTL in which the
+chip's BIST controller lowers ``A_BIST_EN`` in the cycle after its last
+read, or the engine's BIST lowers it at the end of its March, the ``bist``
+runs of both benches stop at the model's message.
+
+The probe finds the engine in the RTL and in both levels' netlists. The
+flat netlist of the whole chip that the command's mutant runs simulate has
+no engine module, so there each survivor memory's model prints that no
+engine probe holds it and judges no edge. The four-state check's bench sets
+no reset for the models and Icarus cannot bind the probe, so its models
+judge no edge either.
 
 Coverage and mutants
 --------------------

@@ -39,7 +39,7 @@ model = ["tb/sram_model_reset.sv", "tb/sram_1p_check_model.sv", "tb/sram_1p_512x
 # Survivor memories inside each engine; the bench model checks the datasheet's enable rules
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram_model_reset.sv", "tb/engine/survivor_sram_model.sv"]
+model = ["tb/sram_model_reset.sv", "tb/engine/survivor_sram_model.sv", "tb/engine/survivor_reset_probe.sv"]
 
 # Hardened engine, placed twice; its views come from the engine's own flow
 [[macro]]

@@ -5,7 +5,7 @@ design = "designs/viterbi_engine.json"
 # The bench model checks the datasheet's enable rules and can hold a cell stuck
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram_model_reset.sv", "tb/engine/survivor_sram_model.sv"]
+model = ["tb/sram_model_reset.sv", "tb/engine/survivor_sram_model.sv", "tb/engine/survivor_reset_probe.sv"]
 
 [files]
 synth = "build/viterbi_engine/1_synth.v"

@@ -45,6 +45,9 @@ module erdenet_chip_tb;
     localparam int FRAME_CYCLE_LIMIT = 160000;
     localparam int MBIST_CYCLE_LIMIT = 40000;
 
+    // Length of the engines' own BIST after the start of memory BIST
+    localparam int ENGINE_BIST_CYCLES = 2567;
+
     // Pins
     logic        clk;
     logic        rst_n;
@@ -834,6 +837,7 @@ module erdenet_chip_tb;
         $display("FIGURE mbist_cycles %0d", idle_cycles);
 
         reset_in_bist();
+        decode_reset_in_bist();
     endtask
 
     // rst_n in memory BIST, twice, each time followed by a frame. The engines'
@@ -896,6 +900,61 @@ module erdenet_chip_tb;
             run_flow(1, 1, 0);
             check_end(context_text, 1);
         end
+    endtask
+
+    // DECODE_RESET, alone or with LINK_RESET, while the engines' own BIST runs,
+    // then a frame with the SRAM models' checks on. The reset stops that BIST,
+    // so fail and the fail bits of engines 0 and 1 read 1 when memory BIST ends.
+    task automatic decode_reset_in_bist();
+        real         start_ns;
+        real         write_ns;
+        int          cycles;
+        int          held_cycles;
+        logic [15:0] reset_bits;
+        logic [14:0] expected;
+        logic [14:0] ignored;
+        string       context_text;
+
+        cycles       = $urandom_range(1500, 300);
+        held_cycles  = $urandom_range(400, 20);
+        reset_bits   = $urandom_range(1, 0) ? (DECODE_RESET | LINK_RESET) : DECODE_RESET;
+        context_text = $sformatf("RESET_CONTROL 0x%04h %0d cycles into BIST", reset_bits, cycles);
+        flow_plan.delete();
+        flow_plan.push_back(1 % frame_count);
+        arm_watchdog(200000.0);
+
+        // BIST from Run-Test/Idle
+        @(negedge tck);
+        begin_reset_window();
+        tap_mbist_start(start_ns);
+        require_ready_low("in BIST before DECODE_RESET");
+
+        // The write lands as chip select rises, 24 SPI clocks after it starts
+        write_ns = start_ns + cycles * clk_period_ns - 48.0 * SPI_HALF_NS;
+        if (write_ns > $realtime)
+            #(write_ns - $realtime);
+        say($sformatf("%s, held for %0d cycles", context_text, held_cycles));
+        spi_write(REG_RESET_CONTROL, reset_bits);
+        cycles = $rtoi(($realtime - start_ns) / clk_period_ns);
+        if (cycles >= ENGINE_BIST_CYCLES)
+            fail($sformatf("%s: the write landed %0d cycles into BIST, after the engines' own BIST", context_text,
+                           cycles));
+        require_ready_low({"in ", context_text});
+        #(held_cycles * clk_period_ns);
+        spi_write(REG_RESET_CONTROL, 16'h0000);
+
+        // BIST ends with the engines' fail bits set; engine 2 may not be built
+        expected = 15'h3002;
+        ignored  = 15'h4000;
+        tap_mbist_wait(start_ns, context_text, expected, ignored);
+        expect_status(16'h0FFE, 16'h0000, {"STATUS after ", context_text});
+        require_ready_low({"after ", context_text, ", before a commit"});
+        end_reset_window();
+        new_flow();
+
+        // A frame decoded exactly, the second since rst_n
+        run_flow(1, 1, 0);
+        check_end(context_text, 2);
     endtask
 
     // TAP: IDCODE, IR capture, BYPASS and unknown codes, Test-Logic-Reset, rst_n

@@ -13,6 +13,7 @@ import runner
 
 TB = os.path.join(runner.ROOT, "tb")
 MODELS = [os.path.join(TB, "sram_model_reset.sv"), os.path.join(TB, "engine", "survivor_sram_model.sv"),
+          os.path.join(TB, "engine", "survivor_reset_probe.sv"),
           os.path.join(TB, "sram_1p_check_model.sv"), os.path.join(TB, "sram_1p_1024x64_model.sv"),
           os.path.join(TB, "sram_1p_512x32_model.sv")]
 

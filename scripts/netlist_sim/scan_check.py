@@ -26,7 +26,8 @@ LEVELS = {
         "bench": "scan_engine_tb",
         "scan_in": "scan_in[{i}]",
         "scan_out": "scan_out[{i}]",
-        "models": [os.path.join(TB, "sram_model_reset.sv"), os.path.join(TB, "engine", "survivor_sram_model.sv")],
+        "models": [os.path.join(TB, "sram_model_reset.sv"), os.path.join(TB, "engine", "survivor_sram_model.sv"),
+                   os.path.join(TB, "engine", "survivor_reset_probe.sv")],
         "capture_sources": [],
     },
     "erdenet_chip": {
@@ -34,8 +35,8 @@ LEVELS = {
         "scan_in": "link_data[{i}]",
         "scan_out": "out_data[{i}]",
         "models": [os.path.join(TB, "sram_model_reset.sv"), os.path.join(TB, "engine", "survivor_sram_model.sv"),
-                   os.path.join(TB, "sram_1p_check_model.sv"), os.path.join(TB, "sram_1p_1024x64_model.sv"),
-                   os.path.join(TB, "sram_1p_512x32_model.sv")],
+                   os.path.join(TB, "engine", "survivor_reset_probe.sv"), os.path.join(TB, "sram_1p_check_model.sv"),
+                   os.path.join(TB, "sram_1p_1024x64_model.sv"), os.path.join(TB, "sram_1p_512x32_model.sv")],
         # The output stream's next byte and flags, which the port registers take
         "capture_sources": [r"u_output_stream\.(next_data\[\d+\]|next_valid|next_start)\$_"],
         "capture_ends": r"u_output_stream\.out_data\[\d+\]\$_",

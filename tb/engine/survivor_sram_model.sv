@@ -3,10 +3,11 @@
 // of the datasheet that the engine must keep: no read of a word in the cycle
 // it is written, and every memory enable low in the cycle before and the
 // cycle after A_BIST_EN changes, judged for the changes that the engine's
-// BIST makes out of reset. +sram_stuck=N holds bit N % 32 of word
-// N / 32 at 1 in every copy, so that a run can see BIST fail. As in the kit's
-// model, a port runs on its BIST clock while its BIST_EN is high; each clock
-// has its own process here, for the reason given in the chip's SRAM model.
+// BIST makes out of the engine's reset. +sram_stuck=N holds bit N % 32 of
+// word N / 32 at 1 in every copy, so that a run can see BIST fail. As in the
+// kit's model, a port runs on its BIST clock while its BIST_EN is high; each
+// clock has its own process here, for the reason given in the chip's SRAM
+// model.
 `timescale 1ns/1ps
 
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
@@ -46,8 +47,6 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     input  logic [31:0] B_BIST_BM
 );
 
-    import sram_model_reset::design_in_reset;
-
     logic [31:0] memory [256];
     logic [7:0]  a_address;
     logic        a_enable;
@@ -63,6 +62,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     logic        changed_before;
     bit          sampled;
     bit          judged;
+    bit          engine_known;
+    int          engine;
+    bit          engine_in_reset;
+    int          resets_before;
     int          stuck;
     logic [31:0] stuck_mask;
 
@@ -74,6 +77,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         bist_before    = 1'b0;
         changed_before = 1'b0;
         sampled        = 1'b0;
+        engine_known   = 1'b0;
+        engine         = -1;
+        resets_before  = 0;
     end
 
     // BIST multiplexers
@@ -124,11 +130,20 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
             port_b_edge();
 
     // Memory enables around a change of A_BIST_EN
-    // Judged as in the chip's SRAM model, only between two edges out of
-    // reset. The engine's clock gate closes with a reset, so the next edge
-    // may come long after it, at the engine's next decode.
+    // Judged as in the chip's SRAM model, only between two edges out of the
+    // reset of the engine that holds the memory, as its probe reports it. A
+    // reset that started between the two edges also ends the judging, since
+    // the engine's clock gate closes with it and the next edge may come long
+    // after, at the engine's next decode.
     always @(posedge A_CLK) begin
-        judged = sampled && !design_in_reset;
+        if (!engine_known) begin
+            engine_known = 1'b1;
+            engine       = sram_model_reset::engine_holding($sformatf("%m"));
+            if (engine < 0)
+                $display("SRAM MODEL %m: no engine probe holds this memory, so its BIST_EN rule is not judged");
+        end
+        engine_in_reset = (engine < 0) || sram_model_reset::engine_reset(engine);
+        judged = sampled && !engine_in_reset && sram_model_reset::engine_reset_count(engine) == resets_before;
         if (judged && A_BIST_EN != bist_before && enables_before) begin
             $display("BENCH FAIL: %m has a memory enable high in the cycle before A_BIST_EN changes");
             $error("survivor SRAM enable before a BIST_EN change");
@@ -140,11 +155,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         changed_before = judged && (A_BIST_EN != bist_before);
         enables_before = A_MEN || B_MEN || A_BIST_MEN || B_BIST_MEN;
         bist_before    = A_BIST_EN;
-        sampled        = !design_in_reset;
+        sampled        = !engine_in_reset;
+        resets_before  = (engine < 0) ? 0 : sram_model_reset::engine_reset_count(engine);
     end
-
-    // A reset drops the last sample
-    always @(posedge design_in_reset)
-        sampled = 1'b0;
 
 endmodule

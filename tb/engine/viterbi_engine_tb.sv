@@ -80,12 +80,6 @@ module viterbi_engine_tb;
         .mbist_fail       (mbist_fail)
     );
 
-    // Engine reset for the survivor SRAM models, which have no reset pin
-    import sram_model_reset::design_in_reset;
-
-    always @(rst_n)
-        design_in_reset = rst_n !== 1'b1;
-
     // Clock
     initial begin
         period_ns = 9.708;
