@@ -263,5 +263,6 @@ survivor memories). Engines that the chip does not build read as passed.
 
 Memory BIST runs March C- over all memories at the core clock. ``done``
 rises when every memory has finished and stays high until the next start
-or ``rst_n``. Test-Logic-Reset and the reset bits leave it unchanged. A
-start while BIST runs is ignored.
+or ``rst_n``. Test-Logic-Reset and the reset bits leave it unchanged.
+``DECODE_RESET`` set while BIST runs resets the engines, so their fail bits
+and ``fail`` read 1 when BIST ends. A start while BIST runs is ignored.

@@ -248,8 +248,8 @@ This estimate leaves 10% of margin to the limit of 160,000 cycles.
 
 The chip bench's ``workload`` run decodes 64-QAM frames whose levels are at
 rates 2/3, 4/5 and 8/9, with 10,920, 13,102 and 14,558 trellis steps, and
-measures a frame period (``FIGURE frame_cycles``) of 130,444 cycles. The
-same arithmetic predicts it closely.
+measures a frame period (``FIGURE frame_cycles``) of 130,432 cycles on the
+RTL of commit 3af2d5b. The same arithmetic predicts it closely.
 
 =========================  ====================================  =======
 step                       arithmetic                            cycles
@@ -262,7 +262,7 @@ output beyond the sweep    38,562 bits in 4,821 bytes,           2,900
 frame period               127,506 + 2,900                       130,406
 =========================  ====================================  =======
 
-The measured period is 38 cycles longer, a small overhead between the
+The measured period is 26 cycles longer, a small overhead between the
 phases. Loading a frame over the link takes 8,192 x 40 ns = 327.7 us, about
 33,750 core cycles, and happens in the other bank, so the link never sets
 the pace.
@@ -568,19 +568,21 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen at commit f2d0b50, the RTL from which both
-levels were first taken through routing, GDS and sign-off. From then on a change to ``rtl/`` needs a reason
-from a report, a design review row or a failing test, and its commit names
-that reason. Benches, constraints, flow scripts and documents are not
-frozen.
+levels were first taken through routing, GDS and sign-off. From then on a
+change to ``rtl/`` needs a reason from a report, a design review row or a
+failing test, and its commit names that reason. Benches, constraints, flow
+scripts and documents are not frozen. These commits changed the RTL after
+the freeze.
 
-Two changes followed the freeze. Commit 34e0c5b gave the engine its
-176-step look-ahead, three start-state arrays and the alternating survivor
-write direction, because the model's look-ahead check failed at rate 8/9
-(DR-14, 457 bit errors against a margin of 440). Commit 3af2d5b changed the
-chip level alone, for three chip bench runs that failed. The SPI target
-ignores a transaction that began while ``rst_n`` was low, the output
-stream's byte queue holds eight bytes and streaming starts when it is full,
-and the stream's clock mux selects ``clk`` on ``test_mode`` alone.
+* 34e0c5b (engine) gave the engine its 176-step look-ahead, three
+  start-state arrays and the alternating survivor write direction, because
+  the model's look-ahead check failed at rate 8/9 (DR-14, 457 bit errors
+  against a margin of 440).
+* 3af2d5b (chip) made the SPI target ignore a transaction that began while
+  ``rst_n`` was low, gave the output stream a byte queue of eight bytes that
+  starts streaming when full, and made the stream's clock mux select ``clk``
+  on ``test_mode`` alone, because the chip bench's ``registers``, ``parts``
+  and ``jtag`` runs failed.
 
 Known risks
 -----------

@@ -211,10 +211,11 @@ run               what it does                                                  
 
 All twelve runs pass, in 12 to 15 s of simulator time together (depending
 on the machine's load) of the 40 s that the command allows. The
-``workload`` run measures ``frame_cycles`` at 130,156 cycles and the
-``bist`` run memory BIST within 10,594 core cycles. ``rst_n``, both reset
-bits and memory BIST each meet a frame in mid-decode, and the model's
-``short`` case is used by three runs.
+``workload`` run measures ``frame_cycles``, whose figure the
+specification gives in "Cycle budget", and the ``bist`` run memory BIST
+within 10,594 core cycles. ``rst_n``, both reset bits and memory BIST each
+meet a frame in mid-decode, and the model's ``short`` case is used by three
+runs.
 
 These checks were also run on copies of the RTL with one fault planted. A
 FIFO whose ``link_ready`` falls one entry early fails the fill check in all

@@ -45,7 +45,7 @@ figures of earlier builds (records "Rebuild from an empty build folder" and
 |---|---|---|---|
 | core clock | 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | engine: setup +0.057 ns at slow in func, capture and mbist, +13.445 ns in shift, +2.746 ns at fast, TNS 0; chip: setup +0.117 ns at slow in func, capture, mbist and jtag, +1.477 ns in shift, +3.271 ns at typical, +3.719 ns at fast, TNS 0 | sign-off slack |
 | hold | no negative slack at any corner | engine +0.050 ns at fast, +0.231 ns at slow; chip +0.040 ns at fast and +0.087 ns at typical in every mode, +0.120 ns at slow | sign-off slack |
-| frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | 130,432 (two engines) | chip bench, `+test=workload` |
+| frame period, 8,192-cell 64-QAM, two iterations | at most 160,000 cycles | the figure in the specification, "Cycle budget" (two engines) | chip bench, `+test=workload` |
 | memory BIST | all memories, at most 40,000 cycles | 10,594 cycles on the RTL, 10,336 on the chip's final netlist | chip bench `+test=bist`, `make check-bist-cycles` |
 | utilization | square core, 53% | chip 52.9% by the plan's count (die 3,460 um, core 2,737.44 x 2,736.72 um, 0.72 um from square, 40.0 to 42.9 um from the pads); engine 66.3% of its final database by sign-off's figure, 61.4% placed by the plan's count | `make check-targets`, sign-off report |
 | cells | about 31,000 (8,000 an engine, 7,000 the rest) | engine 19,970, chip outside the engines 13,321, two engines, for the RTL before 3af2d5b, whose changes add 377 cells to the flow's synthesis of the chip (17,835 to 18,212) | Yosys mapping of the RTL, sign-off's `synth_cells` |
@@ -92,11 +92,7 @@ DR-8 patterns, four-state reset, BIST cycles) on both final netlists. On
 the chip, every sign-off group passes but routing: timing at every corner
 and in every mode, port budgets, electrical limits, clocks, placement,
 grid, macros, power, IR drop, antennas, DRC, LVS and the gate-level runs.
-Utilization, the square core and the die gap meet their targets. The three
-chip faults that 3af2d5b mended (an SPI transaction begun in reset, the
-output stream running dry, the port registers' clock in capture) each have
-a chip bench run that failed before the change and passes on the RTL and
-on the final netlist.
+Utilization, the square core and the die gap meet their targets.
 
 Open: the routing check's count of the bond pads' ports as nets above
 Metal5 stands as the command's item in signoff/pending, with the target
@@ -112,17 +108,9 @@ cell counts in the specification are of the RTL before 3af2d5b.
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit f2d0b50, from which both levels
-were first taken through routing, GDS and sign-off. From then on a change to `rtl/` needs a reason from a report,
-a design review row or a failing test, named in its commit (the
-specification, "RTL freeze"). Two such changes followed. Commit 34e0c5b
-gave the engine the 176-step look-ahead, for the model's look-ahead check
-that failed at rate 8/9 (DR-14). Commit 3af2d5b mended three faults of the
-chip level, each for a chip bench run that failed: an SPI transaction begun
-while `rst_n` was low was executed after the release (`registers`), the
-output stream ran dry inside a frame whose last parts B were short
-(`parts`), and in capture the output port registers ran on the divided
-clock (`jtag`).
+The RTL of both levels is frozen at commit f2d0b50. The specification's
+section "RTL freeze" gives the rule for changing it and lists each commit
+that has changed it since, with its reason.
 
 ## Documents
 
