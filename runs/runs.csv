@@ -78,3 +78,5 @@ erdenet_chip,15_eco_hold_fast,3af2d5b chip RTL mends,0.117,0.000,0.040,,,,,1 SRA
 erdenet_chip,signoff,3af2d5b build; make signoff with --record,0.117,0.000,0.040,,0,,52.9,SIGNOFF FAIL 28 passed; failed gatesim: jtag test-mode clock check with scan_en high shifted the netlist's chains; check-targets-fault missed chain_cut behind a repair buffer
 viterbi_engine,signoff,b695b0f 3af2d5b build; make signoff with --record,0.057,0.000,0.050,,0,,,SIGNOFF PASS 28 passed; figures as in the 5117270 build
 erdenet_chip,signoff,b695b0f 3af2d5b build; make signoff with --record,0.117,0.000,0.040,,0,,52.9,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; capture output setup +2.434 hold +0.073; IR 1.058% at 162.8 mW; flat timing +0.057/+0.040; every target and planted fault passes
+viterbi_engine,signoff,f66cb40 on the 3af2d5b build; make signoff with --record,0.057,0.000,0.050,,0,,,SIGNOFF PASS 28 passed; flows reused; survivor models follow the engine reset probe; figures as in the b695b0f run
+erdenet_chip,signoff,f66cb40 on the 3af2d5b build; make signoff with --record,0.117,0.000,0.040,,0,,52.9,SIGNOFF OPEN 29 passed; open: routing top_layer tool row; bist run adds DECODE_RESET in engine BIST; bench 17 of 17; mutants 2 of 2; every target and planted fault passes

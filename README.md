@@ -28,18 +28,20 @@ picture.tcl.
 ## Targets and measured figures
 
 The figures come from `make signoff SIGNOFF_RECORD=--record` at commit
-b695b0f, in a build folder that started empty at commit 3af2d5b on a new
+f66cb40, in a build folder that started empty at commit 3af2d5b on a new
 machine (run record "Layout after the SPI, output stream and test clock
-mends"): both flows to GDS, the sign-off command on each level, and the
-project's checks. The engine ended SIGNOFF PASS. The chip ended SIGNOFF
-OPEN with 29 groups passed. Its one open item is the routing check's count
-of the bond pads' ports above Metal5, which stands in signoff/pending as
-the command's item. This is the 176-step design with the 900 x 1,180 um
-engine and the 2,737.8 um core in a 3,460 um die, with the chip RTL of
-3af2d5b. The flow repeats exactly only up to the clock tree, so the
-figures of earlier builds (records "Rebuild from an empty build folder" and
-"Rebuild on a new machine") differ from these, in setup slack by up to
-0.3 ns.
+mends"). Both flows were taken to GDS there, and no input of their stages
+has changed since, so this run reused them and ran the sign-off command on
+each level and the project's checks again, which gave the figures of the
+earlier run at b695b0f. The engine ended SIGNOFF PASS. The chip ended
+SIGNOFF OPEN with 29 groups passed. Its one open item is the routing
+check's count of the bond pads' ports above Metal5, which stands in
+signoff/pending as the command's item. This is the 176-step design with
+the 900 x 1,180 um engine and the 2,737.8 um core in a 3,460 um die, with
+the chip RTL of 3af2d5b. The flow repeats exactly only up to the clock
+tree, so the figures of earlier builds (records "Rebuild from an empty
+build folder" and "Rebuild on a new machine") differ from these, in setup
+slack by up to 0.3 ns.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -104,7 +106,10 @@ engine's setup slack of +0.057 ns, which is thin. The flow repeats exactly
 only up to the clock tree, so a rebuild can land on either side of a
 limit, as the SRAM pin of the bea7aa3 build did (run records "Rebuild from
 an empty build folder" and "Rebuild on a new machine"). The unit table's
-cell counts in the specification are of the RTL before 3af2d5b.
+cell counts in the specification are of the RTL before 3af2d5b. In the
+sign-off command's mutant runs of the chip, whose flat netlist has no
+engine module, the survivor memories' models judge no edge of the BIST
+enable rule (the verification plan, "SRAM models").
 
 ## RTL freeze
 
@@ -133,20 +138,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage` at both levels, the mutants
-of both benches, the model's self-tests and its look-ahead check, the engine flow through placement
-with its checks (unconstrained endpoints, unmatched constraints, illegal
-macros, unconnected supplies), the floorplan and scan target script with a
-planted-fault run that must fail, the output stream's unit check with its
-planted fault, and `signoff run --early` at each level. The chip's early
-run judges its synthesized netlist against the placed engine's views,
-which CI builds, in a build folder of its own. `.ci/run` passed on a clean
-clone of commit 7b2b4cb, started with an empty environment and an empty
-HOME, in 13 min (`ci: 10 passed, 0 failed`), the output stream check
-among the steps, as it did on clean clones of commits e491c6e, 4ec431d,
-ff1f0ec, 3e67770, a4f5e9c, 2710541, 69e716a, 8849d01, 10c98d6 and 772f03a.
-The run on a clone of fbf0f11 also ended with `ci: 10 passed` but left
-the output stream check out, because its steps came after the ci rule.
+It runs `signoff run --only lock,design,bench,coverage` at both levels,
+the mutants of both benches, the model's self-tests and its look-ahead
+check, the engine flow through placement with its checks (unconstrained
+endpoints, unmatched constraints, illegal macros, unconnected supplies),
+the floorplan and scan target script with a planted-fault run that must
+fail, the output stream's unit check with its planted fault, and `signoff
+run --early` at each level. The chip's early run judges its synthesized
+netlist against the placed engine's views, which CI builds, in a build
+folder of its own. `.ci/run` passed on a clean clone of commit f66cb40,
+started with an empty environment and an empty HOME, in 12 min (`ci: 10
+passed, 0 failed`, 703 s), the output stream check among the steps, as it
+did on clean clones of commits 7b2b4cb, e491c6e, 4ec431d, ff1f0ec,
+3e67770, a4f5e9c, 2710541, 69e716a, 8849d01, 10c98d6 and 772f03a. The run
+on a clone of fbf0f11 also ended with `ci: 10 passed` but left the output
+stream check out, because its steps came after the ci rule.
 
 Other targets:
 
