@@ -14,8 +14,8 @@ units and the SRAMs.
 
 The chip's final database after its four ECO stages, 3,460 um square,
 drawn by the level's picture.tcl from the build that `make signoff` made at
-commit b695b0f: cell SRAMs
-in the west column with bank A's pin channel level with the decision
+commit b695b0f, the same database that the sign-off at f66cb40 judged: cell
+SRAMs in the west column with bank A's pin channel level with the decision
 SRAMs', metric and decision SRAMs around the chip logic in the middle, the
 two engines east, and the 67-pad ring. Signal nets are hidden. The placed
 chip is in runs/pictures/erdenet_chip_placed.png, the routed and filled
