@@ -146,10 +146,10 @@ the floorplan and scan target script with a planted-fault run that must
 fail, the output stream's unit check with its planted fault, and `signoff
 run --early` at each level. The chip's early run judges its synthesized
 netlist against the placed engine's views, which CI builds, in a build
-folder of its own. `.ci/run` passed on a clean clone of commit f66cb40,
+folder of its own. `.ci/run` passed on a clean clone of commit fe82644,
 started with an empty environment and an empty HOME, in 12 min (`ci: 10
-passed, 0 failed`, 703 s), the output stream check among the steps, as it
-did on clean clones of commits 7b2b4cb, e491c6e, 4ec431d, ff1f0ec,
+passed, 0 failed`, 712 s), the output stream check among the steps, as it
+did on clean clones of commits f66cb40, 7b2b4cb, e491c6e, 4ec431d, ff1f0ec,
 3e67770, a4f5e9c, 2710541, 69e716a, 8849d01, 10c98d6 and 772f03a. The run
 on a clone of fbf0f11 also ended with `ci: 10 passed` but left the output
 stream check out, because its steps came after the ci rule.
